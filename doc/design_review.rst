@@ -1,10 +1,10 @@
 Pipit-VCL design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers
-who had no part in it. They worked concrete cases through it, recomputed its
-budgets and reported only faults they could show. Nothing was run for the
-review. Findings O (ordinary operation), L (limits, errors and mode changes)
+Before design work the plan was checked against the requirements in a review
+(*Pipit-VCL design review of the architecture plan*) that worked concrete
+cases through it, recomputed its budgets and reported only faults it could
+show. Nothing was run for that review. Findings O (ordinary operation), L (limits, errors and mode changes)
 and B (budgets) come from that review, and P1 to P4 are further cases found by
 reading the plan. Every fix below is in *Pipit-VCL plan* or in
 *Pipit-VCL interface*.

@@ -94,6 +94,14 @@ names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[
 reason = "AXI4 fixes the width of the address and length fields; every beat is 32-byte aligned and every burst holds at most 16 beats, so these bits are always 0"
 
 # CROSSINGS
+# In capture mode test_mode bypasses both reset synchronizers (reset_synchronizer), so
+# the tester drives the reset pins as plain inputs that reach the flops directly.
+[[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n"]
+modes = ["capture"]
+reason = "test_mode selects the raw reset pins past their synchronizers; in capture the tester changes them only between capture pulses, with the clocks stopped"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.acknowledge", "u_apb_registers.request"]
