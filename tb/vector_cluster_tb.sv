@@ -1064,6 +1064,19 @@ module vector_cluster_tb;
     sync_wait(20000, 1'b0);
     store_rows(4'b0001, 512, 527);
 
+    // Butterflies of all four lanes read and write one bank, so the last lane's rows wait
+    // behind the other lanes and the next step's reads, and its second row finishes while
+    // the first still waits (B at an offset of 128) or in the cycle it is written (129).
+    // The operation after them reads each lane's last result row at once.
+    send(dma_word(OPC_DMA_LOAD, 0, 0, 256, 64'h7000));
+    send_op(4'b0001, spload_op(0, 0, 1, 1, 16));
+    send_op(4'b0001, fft_op(15, 0, 0, 256, 4, 16, 128, 0, 1));
+    send_op(4'b0001, fft_op(16, 0, 0, 256, 4, 16, 129, 0, 1));
+    send_op(4'b0001, dot_op(KIND_DOT16, 0, 3, 189, 256, 0, 4, 4, 1000, 4));
+    bcast(0, 4'b0001, 2, 1, 1);
+    sync_wait(20000, 1'b0);
+    store_rows(4'b0001, 0, 1023);
+
     // STATUS shows a unit busy while its operation runs, and idle after it
     send_op(4'b0001, dot_op(KIND_DOT8, 1, 9, 0, 1, 16, 64, 8, 600, 2));
     bcast(0, 4'b0001, 0, 64, 1);
