@@ -197,7 +197,7 @@ NETLISTS := $(UNIT_NETLIST) $(CLUSTER_NETLIST)
 
 OWN_CHECKS := scan-vector_unit scan-vector_cluster scan-vector_cluster-black-box reset-rtl reset-netlist \
     clock-gating slvt sram-idle-rtl sram-idle-netlist power flat-timing clock-skew-vector_unit \
-    clock-skew-vector_cluster
+    clock-skew-vector_cluster $(if $(filter final,$(STAGE)),ir)
 
 # Parasitics that the checks estimate themselves, for a placed design alone
 ESTIMATED_SPEF := $(if $(filter placed,$(STAGE)),$(CHECKS)/vector_unit.spef $(CHECKS)/vector_cluster.spef)
@@ -334,6 +334,17 @@ check-power: $(foreach workload,$(WORKLOADS),$(CHECKS)/power/$(workload).txt) | 
 	$(PYTHON) scripts/power_fractions.py --full-load $(CHECKS)/power/full_load.txt --idle $(CHECKS)/power/idle.txt \
 	    --partial-load $(CHECKS)/power/partial_load.txt --label "$(STAGE_LABEL)" $(call record,$@)
 
+# IR DROP AT 1.25 TIMES FULL LOAD
+# Sign-off's static analysis of each level at full load, from the runs of 'make signoff',
+# scaled to 1.25 times the load, with the unit's own drop added in each copy.
+IR_UNIT ?= $(BUILD)/signoff/vector_unit/ir
+IR_CLUSTER ?= $(BUILD)/signoff/vector_cluster/ir
+
+check-ir: | $(RESULTS)
+	$(PYTHON) scripts/ir_map.py --unit-ir $(IR_UNIT) --cluster-ir $(IR_CLUSTER) \
+	    --unit-def $(FINAL_ROOT)/vector_unit/final/vector_unit.def --cluster-def $(FINAL_ROOT)/vector_cluster/final/vector_cluster.def \
+	    --volts 0.7 --scale 1.25 --limit-pct 3 --png $(CHECKS)/ir_map.png $(call record,$@)
+
 # FLAT TIMING
 # The cluster's netlist with the unit's netlist and parasitics in each unit, one session
 # for each corner and mode.
@@ -406,6 +417,12 @@ check-cases: | $(LIBS_ss)
 	    CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew)
 	@$(call expect_failure,$(call case_design,missing.spef) CHECK_NAME="clock skew (bad case without parasitics)" \
 	    CHECK_CLOCK=clk CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew_missing)
+	@$(call expect_failure,$(PYTHON) scripts/ir_map.py --unit-ir tests/cases/ir_bad/unit --cluster-ir tests/cases/ir_bad/cluster \
+	    --unit-def tests/cases/ir_bad/unit.def --cluster-def tests/cases/ir_bad/cluster.def --unit-master block \
+	    --volts 0.7 --scale 1.25 --limit-pct 3,ir)
+	@$(call expect_failure,$(PYTHON) scripts/ir_map.py --unit-ir tests/cases/ir_bad/unit --cluster-ir tests/cases/ir_bad/missing \
+	    --unit-def tests/cases/ir_bad/unit.def --cluster-def tests/cases/ir_bad/cluster.def --unit-master block \
+	    --volts 0.7 --scale 1.25 --limit-pct 3,ir_missing)
 	@echo "every own check failed on its bad input"
 
 versions:
