@@ -134,7 +134,17 @@ endif
 $(eval $(call stage,12_detail_route,$(ROUTED_GLOBALLY),flow/detail_route.tcl $(CORNER_INPUTS),\
     $(DETAIL_ROUTE_SETTINGS) MACRO_KEEP_OUT))
 
-$(eval $(call stage,13_fill,12_detail_route,flow/fill.tcl $(CORNER_INPUTS),FILL_CELLS MACRO_KEEP_OUT))
+# ECO
+# A level may mend the routed layout with a script of its own (ECO_SCRIPT) before fill.
+ifneq ($(ECO_SCRIPT),)
+$(eval $(call stage,12_eco,12_detail_route,$(ECO_SCRIPT) $(CORNER_INPUTS),$(ECO_SETTINGS) \
+    $(DETAIL_ROUTE_SETTINGS) MACRO_KEEP_OUT))
+ROUTED := 12_eco
+else
+ROUTED := 12_detail_route
+endif
+
+$(eval $(call stage,13_fill,$(ROUTED),flow/fill.tcl $(CORNER_INPUTS),FILL_CELLS MACRO_KEEP_OUT))
 
 route: $(B)/12_detail_route.odb
 

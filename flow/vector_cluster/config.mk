@@ -146,6 +146,17 @@ GLOBAL_ROUTE_SETTINGS := GLOBAL_ROUTE_ADJUSTMENT
 export DETAIL_ROUTE_ITERATIONS = 64
 DETAIL_ROUTE_SETTINGS := DETAIL_ROUTE_ITERATIONS
 
+# ECO
+# Flat timing counts the port budgets from the mean clock arrival of all registers, the
+# units' ones included, and so finds the command queue's clock about 95 ps later than
+# that: cmd_data[27] missed hold there by 7.3 ps at SS and 5.5 ps at FF, while the
+# cluster's own timing gave it +5.8 ps. Two buffers after that port mend it.
+ECO_SCRIPT := flow/eco.tcl
+export ECO_HOLD_PORTS = cmd_data[27]
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_STAGES = 2
+ECO_SETTINGS := ECO_HOLD_PORTS ECO_HOLD_CELL ECO_HOLD_STAGES
+
 # FILL
 export FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
