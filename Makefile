@@ -345,6 +345,12 @@ check-ir: | $(RESULTS)
 	    --unit-def $(FINAL_ROOT)/vector_unit/final/vector_unit.def --cluster-def $(FINAL_ROOT)/vector_cluster/final/vector_cluster.def \
 	    --volts 0.7 --scale 1.25 --limit-pct 3 --png $(CHECKS)/ir_map.png $(call record,$@)
 
+# The map of the IR check, for the documents.
+doc/images/ir_map.png: scripts/ir_map.py
+	$(PYTHON) scripts/ir_map.py --unit-ir $(IR_UNIT) --cluster-ir $(IR_CLUSTER) \
+	    --unit-def $(BUILD)/vector_unit/final/vector_unit.def --cluster-def $(BUILD)/vector_cluster/final/vector_cluster.def \
+	    --volts 0.7 --scale 1.25 --limit-pct 3 --png $@
+
 # FLAT TIMING
 # The cluster's netlist with the unit's netlist and parasitics in each unit, one session
 # for each corner and mode.

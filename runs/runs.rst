@@ -108,3 +108,33 @@ measured there (a dash).
      - 0
      - 0
      - 307.2 x 340.2, 42,040 own
+   * - ``cluster_route_4``
+     - cluster
+     - ``f4d423f``
+     - GDS, ECO on the routed layout
+     - 0 (+20.7)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 307.2 x 340.2, 42,042 own
+   * - ``unit_signoff_3``
+     - unit
+     - ``b44540c``
+     - sign-off, whole
+     - 0 (+37.7)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 116.5 x 163.1, 36,127
+   * - ``cluster_signoff_2``
+     - cluster
+     - ``f4d423f``
+     - sign-off, whole
+     - 0 (+26.7)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 307.2 x 340.2, 42,042 own
