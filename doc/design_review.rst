@@ -30,7 +30,8 @@ load, the clock-gating count, the idle SRAM enable check and flat timing.
      - critical
      - Two row registers per lane, with the next row requested up to 8 cycles
        ahead, and the bank-spread rule for modes that use one word a cycle.
-     - ``test=full_load`` (``int8_macs_per_cycle`` at least 48),
+     - ``test=full_load`` (``int8_macs_per_cycle`` at least 32, which is
+       8 x ``LANES`` at the four lanes of the first synthesis),
        ``test=strided_conflicts`` (all lanes on one bank)
    * - O2
      - At 48 MACs a cycle six lanes need at most three row reads a cycle

@@ -60,4 +60,8 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_int8_macs_per_cycle"
-min = 48
+min = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 108600

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.028]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 19400
