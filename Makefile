@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check bench mutants libs corner-libs synth place report views sizing images versions clean FORCE signoff checks
+.PHONY: all ci model-check bench mutants libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -153,12 +153,33 @@ signoff/vector_cluster.bumps.toml: final-vector_cluster scripts/bump_sources.py
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own
 # checks on the routed design. Every part runs even when an earlier one fails.
+# SIGNOFF_FLAGS adds options to both runs (--record at a release).
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
+
 signoff: final-vector_unit final-vector_cluster
 	status=0; \
-	signoff run signoff/vector_unit.toml --out $(BUILD)/signoff/vector_unit || status=1; \
-	signoff run signoff/vector_cluster.toml --out $(BUILD)/signoff/vector_cluster || status=1; \
+	signoff run signoff/vector_unit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vector_unit || status=1; \
+	signoff run signoff/vector_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vector_cluster || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
 	exit $$status
+
+# DRC COVERAGE
+# Sign-off's DRC checks a sample of each die's windows. Further draws on the same layouts,
+# each in its own folder, are counted together with the run of 'make signoff'.
+DRC_SEEDS ?= 2 3 4 5
+DRC_CORES ?= 4
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(1)_drc_$(seed))
+
+drc-coverage: drc-coverage-vector_unit drc-coverage-vector_cluster
+
+drc-coverage-%:
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_CORES) --out $(BUILD)/signoff/$*_drc_$$seed \
+	        > /dev/null || exit 1; \
+	done
+	$(IMAGE_PYTHON) scripts/drc_coverage.py --label $* --run $(BUILD)/signoff/$* \
+	    $(foreach run,$(call DRC_RUNS,$*),--run $(run))
 
 # OWN CHECKS
 # The targets that sign-off does not measure. Each check reads the netlists, parasitics or
