@@ -4,7 +4,7 @@ Pipit-VCL plan
 Pipit-VCL is one cluster of the SoC's vector accelerator, built in ASAP7 for a
 core clock of 1.066 GHz (0.938 ns). It contains four copies of one hardened
 vector unit placed two by two on either side of a central spine. Each unit has
-six vertical lanes with 16-bit words, four local memory banks and one
+four vertical lanes with 16-bit words, four local memory banks and one
 scratchpad for each lane, and every lane multiplies either one INT16 pair or
 two INT8 pairs in each cycle. The spine holds the command front end, a 256-bit
 AXI4 master, two kernel buffers that broadcast interleaved kernels to the
@@ -15,11 +15,11 @@ What is seen at the ports and registers is defined in *Pipit-VCL interface*,
 and this plan does not repeat its tables. How a chip uses the cluster is in
 *Pipit-VCL integration notes*.
 
-The sizes in this plan were derived before the first synthesis and layout.
-Cell counts and outlines are estimates until synthesis and placement replace
-them, and every figure that rests
-on the SRAM power estimates or on the typical-only SRAM timing views is marked
-as an estimate.
+The sizes in this plan were first derived before synthesis. The first
+synthesis corrected the cell counts and set the lane count (see Sizing), and
+the outlines were frozen at RTL freeze from the synthesized area (see
+Floorplan). Every figure that rests on the SRAM power estimates or on the
+typical-only SRAM timing views is marked as an estimate.
 
 Levels
 ------
@@ -30,27 +30,57 @@ Levels
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, planned
+     - Own cells, first synthesis
      - SRAMs
    * - top
      - ``vector_cluster``
      - 1
      - 14,000
+     - 19,981
      - 2 kernel buffers ``fakeram7_256x256`` (256 x 256)
    * - hardened partition
      - ``vector_unit``
      - ``u_unit0`` (NW), ``u_unit1`` (SW), ``u_unit2`` (NE), ``u_unit3`` (SE)
      - 27,000
-     - 4 banks ``fakeram_256x64``, 6 scratchpads ``fakeregfile_64x64`` (1R1W)
+     - 27,968
+     - 4 banks ``fakeram_256x64``, 4 scratchpads ``fakeregfile_64x64`` (1R1W)
+   * - cluster
+     - both levels
+     -
+     - 122,000
+     - 131,853
+     - 34
 
 ``LANES`` is a parameter of ``vector_unit`` with a legal range of 4 to 8. Its
 default is 4, set from the first synthesis (see Sizing). The cluster instantiates the four units by name, without a
 parameter override, so hierarchical paths have no brackets. A unit has
-``4 + LANES`` SRAMs, which gives 34 in the cluster (42 with six lanes). Every SRAM sits behind its
+``4 + LANES`` SRAMs, 8 with four lanes, which gives 34 in the cluster. Every SRAM sits behind its
 wrapper (``sram_bank``, ``sram_scratch``, ``sram_kernel``), every clock gate
 behind ``clock_gate``, every clock multiplexer behind ``clock_mux`` and every
 synchronizer behind ``sync_2ff``. Both clocks of the scratchpad come from the
 same gated core clock.
+
+The planned counts are those of the requirement, for six lanes. The first
+synthesis (run ``unit_sizing``) moved both levels:
+
+- The unit came out at 27,968 cells with four lanes, 3.6% over the plan, and at
+  35,890 with six. About half of its 9,185 flops are the input queues (kernel
+  FIFO, operation queue and both DMA queues of 8 entries each), which the
+  promise of room for 6 transfers at a boundary registered on both sides
+  needs and which do not shrink with the lanes. Four lanes is therefore the
+  count nearest the plan.
+- The top came out at 19,981 cells, 43% over the plan. Its 9,115 flops are
+  almost half of it: the register copies beside each unit (892 flops a unit,
+  which review finding B5 added after the count was set) and the DMA
+  engine's beat buffers and registers (3,749 flops). ASAP7 flops have only an
+  inverted output, so they also bring most of the top's 5,526 inverters.
+
+The locked ``cells`` limits of sign-off are 54,000 for the unit and 28,000 for
+the top, twice each level's planned count. This is on purpose. Synthesis
+settings alone (registers kept or merged, mapping and sizing effort) move a
+count by about half, and a limit at the plan would judge the settings rather
+than the design.
 
 Data flow
 ---------
@@ -253,8 +283,8 @@ Without ``swap`` (``DOT16``, or ``DOT8`` without the swap) a lane needs a new
 row every 4 cycles, and one bank gives at most four reads in 4 cycles, so no
 bank may hold the current rows of more than four lanes. An odd ``a_lane`` puts
 at most two lanes on a bank and an ``a_lane`` of 2 modulo 4 puts three. An
-``a_lane`` that is a multiple of 4 puts all six on one bank and costs a third
-of the rate. Conflicts change timing, never results.
+``a_lane`` that is a multiple of 4 puts every lane on one bank and costs a
+third of the rate. Conflicts change timing, never results.
 
 Bank arbitration
 ----------------
@@ -555,47 +585,57 @@ Unit outline
 
 The unit is a 1.4:1 rectangle at 52% utilization, counting standard cells and
 macros over the core area. It stands upright with its long edge on the spine.
-The standard-cell area is not known before synthesis. The first outline of
-about 110 x 155 um corresponds to an average of 0.17 um² a cell, between a
-NAND2xp5 (0.058 um²) and a scan flop SDFHx1 (0.365 um²), and synthesis will
-replace this average.
+Before synthesis we planned with 27,000 cells at an average of 0.17 um² and six
+scratchpads, which gave a core of about 112.5 x 157.5 um. The outline was
+frozen from the synthesized area of the frozen RTL, with four lanes, as below.
+The floorplan stage computes it the same way and logs each term. The figures
+are those of the build signed off in run ``unit_signoff_3``, from its
+synthesis report and its floorplan log.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Arithmetic
-     - Area (estimate)
-   * - standard cells
-     - 27,000 x 0.17 um²
-     - 4,590 um²
-   * - banks
-     - 4 x 16.72 x 42 um
-     - 2,809 um²
-   * - scratchpads
-     - 6 x 8.36 x 28 um
-     - 1,404 um²
-   * - outline before hold buffers
-     - 8,803 um² / 0.52
-     - 16,930 um², 110 x 154 um
-   * - hold buffers, without scratchpad write masks
-     - 764 SRAM inputs x 5 = 3,800 BUFx2 (0.073 um²), / 0.52
-     - 533 um²
-   * - hold buffers, with write masks
-     - 1,148 SRAM inputs x 5 = 5,700 BUFx2, / 0.52
-     - 799 um²
-   * - planned outline
-     - 16,930 + 799 um² at 1.4:1
-     - 17,720 um², 112.5 x 157.5 um
+     - Area
+   * - standard cells, synthesized
+     - 27,700 cells, 0.169 um² on average
+     - 4,678.8 um²
+   * - growth from the scan swap
+     - every ``DFFHQN`` becomes the ``SDFH`` of its drive
+     - 669.6 um²
+   * - hold buffers
+     - 608 SRAM inputs x 5 ``BUFx2`` (0.0729 um²)
+     - 221.6 um²
+   * - repair and clock tree
+     - 10% of the three above (5,570.0 um²)
+     - 557.0 um²
+   * - macros
+     - 4 banks of 16.72 x 42 um and 4 scratchpads of 8.36 x 28 um
+     - 3,745.3 um²
+   * - placed area
+     - sum
+     - 9,872.3 um²
+   * - core at 52%
+     - 9,872.3 um² / 0.52
+     - 18,985.2 um², 116.45 x 163.03 um at 1.4:1
+   * - frozen core
+     - snapped up to 2,157 sites of 54 nm and 604 rows of 270 nm
+     - 116.478 x 163.080 um, 18,995.2 um²
+   * - frozen die
+     - core and a 0.54 um margin on each side
+     - 117.558 x 164.160 um, 19,298.3 um²
 
 A bank has 74 inputs (address, enable, write enable and 64 data bits) and a
-scratchpad 78, or 142 if its 64-bit write mask is driven instead of tied. We
-plan with the larger figure. The outline is snapped to an even number of rows
-and to whole sites at RTL freeze, and is then set from the placed area.
+scratchpad 78 with its write mask tied, so the unit has 608 SRAM inputs. The
+first synthesis counted 27,968 cells and the frozen RTL 27,700. The locked
+outline goal of the unit is a die of at most 19,400 um², which the frozen die
+meets by 0.5%. Routed, the unit holds 36,127 cells, and cells and macros take
+9,879.1 um² against the 9,872.3 um² planned (run ``unit_signoff_3``).
 
 Inside the unit, the four banks form a 2 x 2 block in the middle with their pin
-edges facing out. Three lanes sit on each side of the block, each scratchpad on
-an outer edge beside its lane. No lane is more than about 70 um of wire from
+edges facing out. Half of the lanes sit on each side of the block, each
+scratchpad beside its lane. No lane is more than about 70 um of wire from
 any bank. A 10 um band along the spine edge holds the boundary registers, and
 every SRAM pin edge keeps a band for its hold buffers.
 
@@ -634,12 +674,11 @@ edges, which carry no pins). M6 carries the unit's supply straps.
    * - ``scan_in``, ``scan_out``
      - 2 x ``UNIT_SCAN_CHAINS``
    * - total
-     - 895 + 2 x ``UNIT_SCAN_CHAINS``
+     - 895 + 2 x ``UNIT_SCAN_CHAINS``, 965 with 35 chains
 
-The spine edge of 157.5 um has 3,281 M4 tracks. We place pins on every second
-track (96 nm) to leave the others for escape wiring, which gives 1,640 slots.
-Even if all 27,000 cells were flops, the chains would number at most 108 and
-the pins 1,111, or 68% of the slots. Without scan the pins fill 55%.
+The spine edge of 164.16 um has 3,420 M4 tracks. We place pins on every second
+track (96 nm) to leave the others for escape wiring, which gives 1,710 slots.
+The 965 pins fill 56% of them.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -649,27 +688,31 @@ Cluster outline
 
    * - Direction
      - Arithmetic
-     - Size (estimate)
-   * - east to west
-     - 2 units x 112.5 um + 60 um spine
-     - 285 um
-   * - north to south
-     - 2 units x 157.5 um + 10 um channel
-     - 325 um
+     - Frozen size
+   * - east to west, core
+     - 2 unit dies x 117.558 um + 72.036 um spine
+     - 307.152 um
+   * - north to south, core
+     - 2 unit dies x 164.16 um + 11.88 um channel
+     - 340.200 um
+   * - die
+     - core and a 2.7 um margin on each side
+     - 312.552 x 345.600 um, 108,018 um²
 
-The channel between the north and south units is 10 um wide, inside the limit
-of 12 um. Its west half carries the command port, the events, APB, ``pclk``
-and ``presetn`` between the west edge and the channel mouth. From north to
-south the spine holds the AXI master and DMA engine beside the AXI pins on the
-north edge, kernel buffer A, the command front end, the event output registers
-and the APB crossing at the channel mouth, kernel buffer B, then BIST, the
-event logic and the reset synchronizers. ``clk`` and ``rst_n`` enter on the
-north edge at the spine's centre line, and the scan and test pins on the south
-edge.
+The locked outline goal of the cluster is a die of at most 108,600 um², which
+the frozen die meets by 0.5%. The channel between the north and south units is
+drawn 11.88 um wide (44 rows), inside the limit of 12 um. Its west half
+carries the command port, APB, ``pclk`` and ``presetn`` between the west edge
+and the channel mouth. From north to south the spine holds the AXI master and
+DMA engine beside the AXI pins on the north edge, kernel buffer A, the command
+front end and the APB crossing at the channel mouth, kernel buffer B, then
+BIST, the event logic and the reset synchronizers. ``clk`` and ``rst_n`` enter on the
+north edge at the spine's centre line, and the scan, test and event pins on
+the south edge.
 The register copies beside each unit take a 10 um band on each side of the
 spine.
 
-The spine's area is 60 x 325 um, 19,500 um². The two kernel buffers
+The spine was planned 60 um wide. Its area was then 60 x 325 um, 19,500 um². The two kernel buffers
 (33.25 x 84 um each) take 5,590 um², and the top's 14,000 cells at the same
 average with 2,700 hold buffers take about 2,580 um², so the spine is about 42%
 full (estimate). With the store select beside the AXI master, about 1,300 wires cross the
@@ -679,12 +722,10 @@ each kernel buffer's beats to the units on the far side). The vertical layers M3
 buffers block M1 to M4 over their footprint, so these wires pass them on M5 and
 M7.
 
-The layout moved two of these estimates. The unit came out at 116.5 x 163.1 um
-of core with four lanes, and the spine had to grow from 60 to 72 um. Global
-routing overflowed in the 13.4 um strips between each kernel buffer's pin
-edge and the unit that faces it, where 1,841 nets met 1,932 tracks. The
-routed cluster core is 307.2 x 340.2 um (*Pipit-VCL run records*, cluster
-routes 1 to 3).
+The spine had to grow from 60 to 72 um. Global routing overflowed in the
+13.4 um strips between each kernel buffer's pin edge and the unit that faces
+it, where 1,841 nets met 1,932 tracks (runs ``cluster_route_1`` to
+``cluster_route_3``). At 72 um the strips are 19.4 um wide.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -693,8 +734,9 @@ Units route on M1 to M6 and the top on M1 to M7. The unit's grid is M1 and M2
 rails with M5 and M6 straps, and its M6 straps are its supply pins. The top
 adds M7 straps over everything and a mesh on M8 and M9. VDD and VSS bumps each
 lie on a 50 um grid, offset from each other by 25 um in x and in y, which puts
-about 37 bumps of each net over the cluster. Each bump is a supply source for
-sign-off and feeds the grid over its footprint on M9.
+36 VDD and 42 VSS bumps over the frozen die. Each bump is a supply source for
+sign-off and feeds the grid over its footprint on M9. The grid as built and
+the measured drop are in *Pipit-VCL power and IR report*.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. The drops of
 the two levels add, so the limit is split between them.
@@ -729,20 +771,21 @@ The SRAM powers for IR are estimates, taken at one access per cycle.
      - 64 mW
    * - scratchpad, 64 x 64 two-port
      - 3 mW
-     - 24
-     - 72 mW
+     - 16
+     - 48 mW
    * - kernel buffer, 256 x 256
      - 9 mW
      - 2
      - 18 mW
    * - cluster
      -
-     - 42
-     - 154 mW, 193 mW at 1.25 times
+     - 34
+     - 130 mW, 162.5 mW at 1.25 times
 
-A unit's SRAMs draw 34 mW (estimate). Over the cluster's 0.0926 mm² the SRAMs
-alone give 1.66 W/mm² (estimate), which is why the bumps feed the grid over
-their whole footprint and the M8 and M9 straps are wide.
+A unit's SRAMs draw 28 mW (estimate). Over the cluster's 0.108 mm² the SRAMs
+alone give 1.20 W/mm² (estimate), which is why the bumps feed the grid over
+their whole footprint and the M8 and M9 straps are wide. The plan's six lanes
+would have given 42 SRAMs and 154 mW.
 
 Sizing
 ------
