@@ -380,7 +380,7 @@ states. ``CORE_STATE[0]`` is the core domain's reset state passed through a
 Memory BIST
 -----------
 
-Each unit has a March C- controller that tests its 10 macros in parallel, and
+Each unit has a March C- controller that tests its 8 macros in parallel, and
 one in the spine tests the two kernel buffers. March C- takes 10 operations a
 word, so the 256-word macros need 2,560 cycles and the whole run stays under
 the 4,000 cycles of the interface.
