@@ -144,25 +144,29 @@ of both clocks (160 ns). Both clocks must run during reset. The chip need not
 synchronize either reset, because the cluster does. ``rst_n`` must also be the
 router's ARESETn for this port.
 
-A core reset alone:
+.. list-table::
+   :header-rows: 1
 
-- drops ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready`` at once,
-  without a clock edge, so the router must abandon its side of every
-  transaction at the same time;
-- holds ``cmd_ready`` and every event at 0 from the third ``clk`` edge after
-  ``rst_n`` falls until at least 2 cycles after it rises, and raises
-  ``cmd_ready`` within 16 cycles of the release;
-- empties the command queue, stops every engine and BIST, clears the core-side
-  registers and kernel FIFOs, and leaves every memory undefined;
-- leaves APB usable: APB-side registers keep their values, and a core-side
-  access ends with ``apb_pslverr`` = 1 until ``CORE_STATE[0]`` reads 1.
-
-An APB reset alone:
-
-- drops ``apb_pready`` and ``apb_pslverr`` at once;
-- returns the APB-side registers to their reset values and abandons a
-  core-side access in flight, whose write may or may not have taken effect;
-- leaves the core running: commands, DMA, broadcasts, BIST and events go on.
+   * - Reset alone
+     - At the ports
+     - Inside
+   * - ``rst_n``
+     - ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready`` fall at
+       once, without a clock edge, and the router must abandon its side of
+       every transaction at the same time. ``cmd_ready`` and every event are 0
+       from the third ``clk`` edge after ``rst_n`` falls until at least 2
+       cycles after it rises, and ``cmd_ready`` rises within 16 cycles of the
+       release.
+     - The command queue empties, every engine and BIST stop, the core-side
+       registers and kernel FIFOs clear, and every memory becomes undefined.
+       APB stays usable. APB-side registers keep their values, and a core-side
+       access ends with ``apb_pslverr`` = 1 until ``CORE_STATE[0]`` reads 1.
+   * - ``presetn``
+     - ``apb_pready`` and ``apb_pslverr`` fall at once.
+     - The APB-side registers return to their reset values, and a core-side
+       access in flight is abandoned (its write may or may not have taken
+       effect). The core runs on, and commands, DMA, broadcasts, BIST and
+       events are not affected.
 
 The interface, section *Resets*, gives what the first access after each reset
 returns.
