@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
 }
 puts "placement: [llength $bands] hold bands"
 
+# PLACEMENT REGIONS
+# A level may hold groups of cells to regions during global placement with a script of
+# its own (PLACE_REGIONS_SCRIPT). Note that global placement keeps every other cell out of
+# a region, whatever its type.
+set regions [expr {[info exists ::env(PLACE_REGIONS_SCRIPT)] && $::env(PLACE_REGIONS_SCRIPT) ne ""}]
+if {$regions} {
+    source $::env(PLACE_REGIONS_SCRIPT)
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven placement also buffers and sizes. The target density sits above the
 # standard cells' share of the free rows, so that logic gathers around its macros and
@@ -53,6 +62,34 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 
 foreach band $bands {
     odb::dbBlockage_destroy $band
+}
+
+# The regions go again after global placement. The buffers that repair and the clock tree
+# add later join no group, and the legalizer would push them out of the regions, while
+# the grouped cells themselves only move locally from here on.
+if {$regions} {
+    foreach group [$block getGroups] {
+        set boundaries [[$group getRegion] getBoundaries]
+        set outside 0
+        foreach inst [$group getInsts] {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach boundary $boundaries {
+                if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            incr outside [expr {!$inside}]
+        }
+        puts "placement: [$group getName] has $outside of [llength [$group getInsts]] cells outside its region"
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
 }
 
 write_db $::env(STAGE_OUTPUT)

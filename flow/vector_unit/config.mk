@@ -58,8 +58,14 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export HOLD_BAND_MASTERS = fakeram_256x64 fakeregfile_64x64
 export HOLD_BAND = 3.24
 export HOLD_BAND_DENSITY = 30
+
+# Each lane group is held to a strip on its own side of the bank block during global
+# placement, sized to hold the group at LANE_REGION_DENSITY percent. At 35% the strips
+# reach to within a few um of the bank hold bands, so the lanes can sit near the banks.
+export PLACE_REGIONS_SCRIPT = flow/vector_unit/lane_regions.tcl
+export LANE_REGION_DENSITY = 35
 PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT HOLD_BAND_MASTERS HOLD_BAND \
-    HOLD_BAND_DENSITY MACRO_KEEP_OUT
+    HOLD_BAND_DENSITY MACRO_KEEP_OUT PLACE_REGIONS_SCRIPT LANE_REGION_DENSITY
 
 # SCAN
 export SCAN_MAX_LENGTH = 275
