@@ -138,3 +138,13 @@ measured there (a dash).
      - 0
      - 0
      - 307.2 x 340.2, 42,042 own
+   * - ``unit_route_3``
+     - unit
+     - ``c9d80ef``
+     - GDS, sign-off timing and layout
+     - 0 (+35.7)
+     - 0
+     - +6.2
+     - 0 (14 edges over adjusted)
+     - 0
+     - 116.5 x 163.1, 35,955
