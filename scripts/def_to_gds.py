@@ -71,5 +71,8 @@ if faults:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(args.out)
+# Without time stamps, a rebuild of the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"def_to_gds: wrote {args.out}, top {top.name}, {cleared} cells from their layouts")

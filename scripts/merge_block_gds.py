@@ -82,5 +82,8 @@ for index in top.each_child_cell():
 if faults:
     sys.exit("merge_block_gds: " + "; ".join(faults))
 
-layout.write(args.out)
+# Without time stamps, a rebuild of the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"merge_block_gds: wrote {args.out}, top {top.name}")
