@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+import argparse
+import datetime
+import hashlib
+import pathlib
+import re
+import subprocess
+import sys
+
+import klayout.db as db
+
+# WHAT EACH VIEW LEAVES OUT
+# Keyed by the kind of file, then by level where the levels differ.
+LEFT_OUT = {
+    "gds": {
+        "vector_unit": "The SRAMs (fakeram_256x64, fakeregfile_64x64) are empty cells, since the kit has no layout "
+                       "for them. Pins are on datatype 251 and labels on datatype 2; no metal fill.",
+        "vector_cluster": "The four vector_unit instances hold the unit's routed GDS. The kernel buffers "
+                          "(fakeram7_256x256) and the units' SRAMs are empty cells, since the kit has no layout "
+                          "for them. Pins are on datatype 251 and labels on datatype 2; no metal fill.",
+    },
+    "v": "Scan chains stitched, as routed, with the clock tree, repair and hold buffers. Taps and fillers are left "
+         "out. The SRAMs, and at the cluster the units, are instances without a body in this file.",
+    "spef": "Extracted from the filled layout with the kit's one set of rules, so the three corners' files hold the "
+            "same values. The cluster's file stops at the units' pins and the SRAMs' pins.",
+    "lef": "Every layer that the level uses is an obstruction over the whole outline, so nothing routes over it. "
+           "No antenna data on the pins. SYMMETRY X Y, since the level is placed mirrored.",
+    "lib": "Written in func mode (scan_en and test_mode held at 0), from constraints without driving cells, one "
+           "corner a session. Exceptions with -through or -to are left out of the model. The SRAM views that it "
+           "rests on are typical only and carry a 10% derate, so timing through an SRAM is an estimate.",
+    "sdc": "The level's constraints as read in that mode and corner on the routed layout with the clock tree "
+           "propagated. Port delays count from the reference pin, the register nearest the mean clock arrival.",
+}
+
+STEP_OF = {"gds": "GDS stream", "v": "final", "lef": "views at ss", "spef": "views", "lib": "views", "sdc": "constraints"}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def run_of(path, level, build, work):
+    """The kind of file, its level's log of the session that made it and the key of that stage."""
+    name = path.name
+    final = build / level / "final"
+    views = build / level / "views"
+    logs = build / level / "logs"
+    if name == f"{level}.gds":
+        return "gds", final / name, logs / "gds.log", build / level / "final.key"
+    if name == f"{level}.v":
+        return "v", final / name, logs / "final.log", build / level / "final.key"
+    if name == f"{level}.lef":
+        return "lef", views / name, logs / "views_ss.log", build / level / "views.key"
+    match = re.fullmatch(rf"{level}_(ss|ff|tt)\.(spef|lib)", name)
+    if match:
+        corner, kind = match.groups()
+        source = (final if kind == "spef" else views) / name
+        return kind, source, logs / f"views_{corner}.log", build / level / "views.key"
+    match = re.fullmatch(rf"{level}_(func|shift|capture)_(ss|ff|tt)\.sdc", name)
+    if match:
+        return "sdc", None, work / "sdc" / f"{path.stem}.log", None
+    return None, None, None, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checksums and origin of every file in the hand-off package")
+    parser.add_argument("--package", required=True, type=pathlib.Path)
+    parser.add_argument("--build", required=True, type=pathlib.Path)
+    parser.add_argument("--work", required=True, type=pathlib.Path, help="folder of the package's own sessions")
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--block", action="append", default=[], metavar="LEVEL=BLOCK=COUNT",
+                        help="a hardened block that a level's GDS must place COUNT times")
+    parser.add_argument("--allow-changes", action="store_true", help="build even where the sources differ from the commit")
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    faults = []
+    commit = git("rev-parse", "HEAD")
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    if changed and not args.allow_changes:
+        faults.append(f"the sources differ from commit {commit[:12]} in {', '.join(changed)}")
+
+    # FILES
+    rows = []
+    for level in args.levels:
+        for path in sorted((args.package / level).iterdir()):
+            kind, source, log, key = run_of(path, level, args.build, args.work)
+            if kind is None:
+                faults.append(f"{path} is no file of the package")
+                continue
+            if source is not None and (not source.is_file() or sha256(source) != sha256(path)):
+                faults.append(f"{path} differs from {source}")
+            if not log.is_file():
+                faults.append(f"{path}: no log {log}")
+                continue
+            made = datetime.datetime.fromtimestamp(log.stat().st_mtime, datetime.timezone.utc)
+            stage_key = key.read_text().strip()[:16] if key is not None and key.is_file() else "-"
+            notes = LEFT_OUT[kind]
+            rows.append((path.relative_to(args.package), path.stat().st_size, sha256(path),
+                         STEP_OF[kind], log, made.strftime("%Y-%m-%d %H:%M:%S UTC"), stage_key,
+                         notes[level] if isinstance(notes, dict) else notes))
+
+    # HARDENED BLOCKS IN THE GDS
+    placements = []
+    for entry in args.block:
+        level, block, count = entry.split("=")
+        layout = db.Layout()
+        layout.read(str(args.package / level / f"{level}.gds"))
+        top = layout.cell(level)
+        found = [instance.trans.to_s() for instance in top.each_inst()
+                 if layout.cell(instance.cell_index).name == block] if top is not None else []
+        if len(found) != int(count) or not layout.has_cell(block) or layout.cell(block).is_empty():
+            faults.append(f"{level}.gds places {block} {len(found)} times, not {count}, or the cell is empty")
+        placements.append(f"{level}.gds places {block} {len(found)} times: {'; '.join(found)}")
+
+    if faults:
+        for fault in faults:
+            print(f"  {fault}")
+        print(f"FAIL hand-off manifest: {len(faults)} faults, no manifest written")
+        sys.exit(1)
+
+    with args.out.open("w") as stream:
+        stream.write("Pipit-VCL hand-off package\n\n")
+        stream.write(f"commit {commit}\n")
+        stream.write(f"sources {'with local changes to ' + ', '.join(changed) if changed else 'as committed'}\n")
+        stream.write(f"written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S UTC')}\n")
+        for line in placements:
+            stream.write(f"{line}\n")
+        stream.write("\nfile\tbytes\tsha256\tstep\tlog\tmade\tstage key\tleaves out\n")
+        for row in rows:
+            stream.write("\t".join(str(value) for value in row) + "\n")
+    print(f"PASS hand-off manifest: {len(rows)} files, commit {commit[:12]}"
+          f"{' with local changes' if changed else ''}, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+
+def read_figures(path):
+    """Worst slacks and the slack of every endpoint, as written by model_timing.tcl."""
+    figures = {}
+    endpoints = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "endpoint":
+                endpoints[words[1]] = tuple(math.inf if word == "INF" else float(word) for word in words[2:4])
+            elif len(words) == 2:
+                figures[words[0]] = words[1]
+    return figures, endpoints
+
+
+def worst_difference(model, flat, kind):
+    """The largest difference, model less flat, over the endpoints that both time, with its endpoint."""
+    column = 0 if kind == "setup" else 1
+    worst = (0.0, None)
+    count = 0
+    for name in model.keys() & flat.keys():
+        model_slack, flat_slack = model[name][column], flat[name][column]
+        if math.isinf(model_slack) or math.isinf(flat_slack):
+            continue
+        count += 1
+        difference = model_slack - flat_slack
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, name)
+    return worst, count
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Timing on a block's timing model against flat timing")
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("MODEL", "FLAT"),
+                        help="the figures of one mode and corner, on the model and flat")
+    args = parser.parse_args()
+    name = f"model against flat timing ({args.label})"
+
+    faults = []
+    rows = []
+    for model_path, flat_path in args.pair:
+        try:
+            model_figures, model_endpoints = read_figures(model_path)
+            flat_figures, flat_endpoints = read_figures(flat_path)
+            corner, mode = model_figures["corner"], model_figures["mode"]
+            if (flat_figures["corner"], flat_figures["mode"]) != (corner, mode):
+                raise ValueError(f"{flat_path} is not {mode} at {corner}")
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            faults.append(f"{model_path}: no figures ({error})")
+            continue
+
+        row = [mode, corner]
+        for kind in ("setup", "hold"):
+            model_worst = float(model_figures[f"{kind}_worst_ps"])
+            flat_worst = float(flat_figures[f"{kind}_worst_ps"])
+            (endpoint_difference, endpoint), count = worst_difference(model_endpoints, flat_endpoints, kind)
+            difference = model_worst - flat_worst
+            row += [f"{model_worst:.1f}", f"{flat_worst:.1f}", f"{difference:+.1f}", f"{endpoint_difference:+.1f}"]
+            if abs(difference) > args.tolerance:
+                faults.append(f"{kind} worst slack in {mode} at {corner}: {model_worst:.1f} ps on the model, "
+                              f"{flat_worst:.1f} ps flat")
+            if abs(endpoint_difference) > args.tolerance:
+                faults.append(f"{kind} slack of {endpoint} in {mode} at {corner}: {endpoint_difference:+.1f} ps "
+                              f"on the model against flat ({count} common endpoints)")
+        rows.append(row)
+
+    # TABLE
+    header = ["mode", "corner", "setup model", "setup flat", "difference", "worst endpoint",
+              "hold model", "hold flat", "difference", "worst endpoint"]
+    widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
+        if rows else [len(title) for title in header]
+    print("  " + "  ".join(title.rjust(width) for title, width in zip(header, widths)))
+    for row in rows:
+        print("  " + "  ".join(value.rjust(width) for value, width in zip(row, widths)))
+    for fault in faults[:20]:
+        print(f"  {fault}")
+    if len(faults) > 20:
+        print(f"  and {len(faults) - 20} more")
+    print(f"{'FAIL' if faults else 'PASS'} {name}: {len(rows)} modes and corners, slack in ps, "
+          f"model less flat within {args.tolerance:.1f} ps")
+    sys.exit(1 if faults or not rows else 0)
+
+
+if __name__ == "__main__":
+    main()
