@@ -546,7 +546,8 @@ $(foreach kind,model flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
     $(eval $(call handoff_timing,$(kind),$(mode),$(corner))))))
 
 HANDOFF_TIMING_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    --pair $(HANDOFF_WORK)/timing/model_$(mode)_$(corner).txt $(HANDOFF_WORK)/timing/flat_$(mode)_$(corner).txt))
+    --pair $(HANDOFF_WORK)/timing/model_$(mode)_$(corner).txt $(HANDOFF_WORK)/timing/flat_$(mode)_$(corner).txt \
+    $(HANDOFF_WORK)/sdc/vector_cluster_$(mode)_$(corner).figures))
 
 check-handoff-timing:
 	mkdir -p $(HANDOFF_RESULTS)
@@ -573,7 +574,8 @@ check-handoff-cases: | $(LIBS_ss)
 	    && $(call case_design,hier_block.spef) CHECK_NAME="flat timing (bad case)" CHECK_CORNER=ss \
 	    CHECK_UNIT_SRAMS= CHECK_OUT=$(CASES)/model_timing_flat.txt $(STA_RUN) scripts/model_timing.tcl \
 	    && $(PYTHON) scripts/model_timing_compare.py --label "bad case" --tolerance $(HANDOFF_TOLERANCE) \
-	    --pair $(CASES)/model_timing_model.txt $(CASES)/model_timing_flat.txt,model_timing)
+	    --pair $(CASES)/model_timing_model.txt $(CASES)/model_timing_flat.txt \
+	    tests/cases/model_timing_bad/written.figures,model_timing)
 	@echo "every package check failed on its bad input"
 
 versions:

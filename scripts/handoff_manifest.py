@@ -115,11 +115,11 @@ def main():
         layout = db.Layout()
         layout.read(str(args.package / level / f"{level}.gds"))
         top = layout.cell(level)
-        found = [instance.trans.to_s() for instance in top.each_inst()
+        found = [instance.dcplx_trans.to_s() for instance in top.each_inst()
                  if layout.cell(instance.cell_index).name == block] if top is not None else []
         if len(found) != int(count) or not layout.has_cell(block) or layout.cell(block).is_empty():
             faults.append(f"{level}.gds places {block} {len(found)} times, not {count}, or the cell is empty")
-        placements.append(f"{level}.gds places {block} {len(found)} times: {'; '.join(found)}")
+        placements.append(f"{level}.gds places {block} {len(found)} times (um): {'; '.join(found)}")
 
     if faults:
         for fault in faults:

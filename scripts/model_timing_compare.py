@@ -38,23 +38,36 @@ def main():
     parser = argparse.ArgumentParser(description="Timing on a block's timing model against flat timing")
     parser.add_argument("--label", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
-    parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("MODEL", "FLAT"),
-                        help="the figures of one mode and corner, on the model and flat")
+    parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("MODEL", "FLAT", "WRITTEN"),
+                        help="the figures of one mode and corner: on the model, flat, and those of the session "
+                             "that wrote the constraints")
     args = parser.parse_args()
     name = f"model against flat timing ({args.label})"
 
     faults = []
     rows = []
-    for model_path, flat_path in args.pair:
+    for model_path, flat_path, written_path in args.pair:
         try:
             model_figures, model_endpoints = read_figures(model_path)
             flat_figures, flat_endpoints = read_figures(flat_path)
+            written_figures, _ = read_figures(written_path)
             corner, mode = model_figures["corner"], model_figures["mode"]
             if (flat_figures["corner"], flat_figures["mode"]) != (corner, mode):
                 raise ValueError(f"{flat_path} is not {mode} at {corner}")
+            if written_figures["mode"] != mode:
+                raise ValueError(f"{written_path} is not {mode}")
         except (OSError, ValueError, KeyError, IndexError) as error:
             faults.append(f"{model_path}: no figures ({error})")
             continue
+
+        # The written constraints, read on the model, must give the slack of the session that
+        # wrote them from the level's own files. Its figures are rounded to 0.1 ps.
+        for kind in ("setup", "hold"):
+            written = float(written_figures[f"{kind}_worst_ps"])
+            read = float(model_figures[f"{kind}_worst_ps"])
+            if abs(read - written) > 0.051:
+                faults.append(f"{kind} worst slack in {mode} at {corner}: {read:.2f} ps on the written constraints, "
+                              f"{written:.1f} ps where they were written")
 
         row = [mode, corner]
         for kind in ("setup", "hold"):
