@@ -69,7 +69,10 @@ def main():
                 faults.append(f"{kind} worst slack in {mode} at {corner}: {read:.2f} ps on the written constraints, "
                               f"{written:.1f} ps where they were written")
 
-        row = [mode, corner]
+        # Endpoints that some check times, on each side
+        timed = [sum(1 for slacks in endpoints.values() if not all(math.isinf(slack) for slack in slacks))
+                 for endpoints in (model_endpoints, flat_endpoints)]
+        row = [mode, corner, f"{timed[0]}/{timed[1]}"]
         for kind in ("setup", "hold"):
             model_worst = float(model_figures[f"{kind}_worst_ps"])
             flat_worst = float(flat_figures[f"{kind}_worst_ps"])
@@ -85,7 +88,7 @@ def main():
         rows.append(row)
 
     # TABLE
-    header = ["mode", "corner", "setup model", "setup flat", "difference", "worst endpoint",
+    header = ["mode", "corner", "timed model/flat", "setup model", "setup flat", "difference", "worst endpoint",
               "hold model", "hold flat", "difference", "worst endpoint"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
         if rows else [len(title) for title in header]
