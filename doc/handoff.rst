@@ -1,0 +1,268 @@
+Pipit-VCL hand-off package
+==========================
+
+The accelerator places ``vector_cluster`` four times as a hard macro, and each
+cluster holds four copies of the hardened ``vector_unit``. The hand-off package
+gives the chip team both levels as routed: the cluster to place, time and
+stream in, and the unit that the cluster's netlist, parasitics and GDS refer
+to. Ports, clocks and budgets are described in *Pipit-VCL integration notes*,
+and the package carries the views that those notes list.
+
+Building the package
+--------------------
+
+``make THREADS=3 handoff`` builds both levels to GDS if they are not built
+yet, fills ``build/handoff`` and then checks the package from its own files.
+On three threads the package took 14 minutes after the levels were routed,
+and its checks 18 minutes. The constraints sessions and the timing sessions
+each run on one thread, three side by side.
+
+The package is meant to leave the project only from committed sources. The
+manifest step therefore fails when tracked files differ from the commit.
+``HANDOFF_ALLOW_CHANGES=1`` builds a trial package anyway, and its manifest
+then names the changed files.
+
+Contents
+--------
+
+Each level has a folder of its own, ``build/handoff/LEVEL``, and
+``build/handoff/manifest.txt`` lists every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - routed and filled layout; the cluster's contains the unit's GDS in its four ``vector_unit`` instances
+   * - ``LEVEL.v``
+     - netlist as routed, scan chains stitched
+   * - ``LEVEL_CORNER.spef``
+     - parasitics extracted from the final layout, for ``ss``, ``ff`` and ``tt``
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_CORNER.lib``
+     - timing model for ``ss``, ``ff`` and ``tt``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of ``func``, ``shift`` and ``capture`` at each corner, as the routed level was timed
+
+The manifest gives the commit and, for each file, its size, its SHA-256, the
+step and the log of the session that made it, the time of that log, the key
+of the layout stage that the file comes from and what the view leaves out. It
+also records where the cluster's GDS places the four unit copies, and the
+manifest step fails unless there are exactly four and the unit cell is not
+empty.
+
+Constraints
+-----------
+
+The project's constraints serve every mode through ``SIGNOFF_MODE``, and their
+port delays count from the mean clock arrival of the registers, which exists
+only once the tree is built. The package therefore carries constraints as they
+were read on the routed layout. Each file comes from an OpenROAD session of its
+own that reads the final DEF on the abstracts, one corner's libraries and
+parasitics, and both constraint files of the level in one mode with the tree
+propagated, as sign-off's timing reads them. ``write_sdc`` then fixes each port
+delay to a reference pin, the register nearest the mean arrival. That pin can
+differ between corners, so there is one file for each mode and corner. The
+driving cells and loads of the constraints are kept, since the level was timed
+with them.
+
+A written file is held to the slack it was written with: the model session of
+the package check reads it on the cluster's netlist, and must find the same
+worst setup and hold slack as the session that wrote it. The figures are
+rounded to 0.1 ps, so they may differ by 0.05 ps at most.
+
+What the views leave out
+------------------------
+
+- The SRAMs (``fakeram_256x64``, ``fakeregfile_64x64``) and the kernel buffers
+  (``fakeram7_256x256``) have no layout in the kit and stay empty cells in
+  both GDS files. Their timing views are typical only and carry a 10% derate,
+  so timing through an SRAM is an estimate.
+- The GDS has no metal fill. Pins are on datatype 251 with labels on
+  datatype 2.
+- The netlists leave out taps and fillers.
+- The kit has one set of extraction rules, so the three corners' parasitics
+  hold the same values. The cluster's parasitics end at the pins of the units
+  and SRAMs.
+- The abstracts block every layer that the level uses over its whole outline,
+  M1 to M9 for the cluster, so nothing is routed over a cluster and its
+  supply is reached on the M9 straps. The pins carry no antenna data. Both
+  abstracts state ``SYMMETRY X Y``.
+- The timing models are written in ``func`` mode with ``scan_en`` and
+  ``test_mode`` at 0, and hold no shift or capture arcs. The model writer
+  leaves out exceptions with ``-through`` or ``-to``, and the cluster's
+  models warn that the scan inputs, held at 0 in ``func``, are tied.
+
+Package checks
+--------------
+
+Each check reads only ``build/handoff``, and ``make handoff-checks`` runs them
+again on a built package. ``make check-handoff-cases`` shows each failing on
+its bad input in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Fails when
+   * - ``check-handoff-timing``
+     - the cluster's netlist on the unit's timing model against the cluster and unit netlists with both levels' parasitics, each mode and corner, on the package's cluster constraints
+     - a worst slack or an endpoint's slack differs by more than 10 ps, or the constraints do not reproduce their own slack
+   * - ``check-handoff-pins-vector_unit``, ``check-handoff-pins-vector_cluster``
+     - every pin shape of the LEF against the same level's GDS
+     - a shape does not lie wholly on GDS shapes of its layer and net, a pin has no label of its name on such a shape, or a GDS pin is missing from the LEF
+
+Flat timing reads the units' own SRAM derate, which the model carries in its
+arcs. Both sessions read the same written constraints, so that their port
+delays count from the same reference pin, and the difference is that of the
+model alone. Only endpoints that both sessions time are compared: the
+cluster's registers and outputs. The units' internal registers are timed by
+the flat session alone, and they can set its worst slack.
+
+The tolerance of 10 ps follows from what a timing model is. On the model a
+path differs from flat only in the part inside a unit, which the model gives
+as a table in input slew and load. The unit's clock-to-output arcs at the slow
+corner are 343 to 438 ps at the smallest slew and load, and an interpolation
+error of 2% on such an arc is 7 to 9 ps. The known faults of a written model
+are several times larger: driving cells of the constraints counted into every
+arc, or a fast view written with the slow corner loaded.
+
+The pin check finds the net of a GDS shape by the net name that the GDS
+carries as property 1 on every shape, and reads only the level's own top
+cell, where its pins are drawn.
+
+Results
+-------
+
+These are the results of the first package (``build/handoff_work/results``). Both pin checks pass: 967 pins with 1,027
+shapes on the unit and 1,150 pins with 1,208 shapes on the cluster. The
+written constraints gave the slack of their sessions in every mode and corner.
+Slack is in ps, and a difference is the model's slack less the flat one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Endpoints timed, model/flat
+     - Setup, model
+     - Setup, flat
+     - Worst setup difference at an endpoint
+     - Hold, model
+     - Hold, flat
+     - Worst hold difference at an endpoint
+   * - func
+     - ss
+     - 21,842/95,466
+     - 22.7
+     - 22.7
+     - -3.5
+     - 30.2
+     - 24.9
+     - +2.3
+   * - func
+     - ff
+     - 21,842/95,466
+     - 191.3
+     - 191.3
+     - +2.4
+     - 7.8
+     - 7.8
+     - -2.0
+   * - func
+     - tt
+     - 21,842/95,466
+     - 137.9
+     - 137.9
+     - -2.3
+     - 17.6
+     - 14.0
+     - -2.5
+   * - shift
+     - ss
+     - 670/750
+     - 3034.5
+     - 3034.5
+     - -2.1
+     - 30.1
+     - 30.1
+     - -319.9
+   * - shift
+     - ff
+     - 670/750
+     - 3514.1
+     - 3514.1
+     - -0.8
+     - 5.8
+     - 5.8
+     - -163.8
+   * - shift
+     - tt
+     - 670/750
+     - 3352.7
+     - 3352.7
+     - -1.5
+     - 15.7
+     - 15.7
+     - -224.9
+   * - capture
+     - ss
+     - 22,016/95,640
+     - 3028.3
+     - 3028.3
+     - -3.5
+     - 30.1
+     - 24.9
+     - +2.3
+   * - capture
+     - ff
+     - 22,016/95,640
+     - 3511.2
+     - 3511.2
+     - +2.5
+     - 5.8
+     - 5.8
+     - -2.0
+   * - capture
+     - tt
+     - 22,016/95,640
+     - 3349.6
+     - 3349.6
+     - -2.3
+     - 15.7
+     - 14.0
+     - -2.5
+
+In ``func`` and ``capture`` the model is within 3.5 ps of flat at every
+common endpoint. The worst hold slack at SS and TT differs by up to 5.3 ps
+because flat timing finds it inside a unit (+24.9 ps at SS, the unit's own
+figure), where the model does not look.
+
+The timing check fails in ``shift``. With ``scan_en`` at 1 the timer passes no
+clock edge through a clock gate whose test enable is held at 1, so every
+register behind a clock gate is untimed: 750 of 95,659 flat endpoints are
+timed. The unit's model is written in ``func`` and still has the arcs from its
+gated registers to its outputs. At the cluster's link registers it therefore
+times hold paths that flat timing does not see, and its hold slack there is up
+to 320 ps below the flat one at SS (``u_link3.done``). The model is
+pessimistic there, and 37 of the 386 common endpoints at SS differ by more
+than 10 ps.
+
+Open points
+-----------
+
+- Shift-mode timing in OpenSTA covers under 1% of the endpoints with these
+  constraints, for the reason above. A timer that passes the clock through a
+  gate whose enable is held at 1 times the rest. The ``shift`` constraints are
+  exactly what the project's sessions timed, and the shift comparison stays a
+  listed failure until the chains are timed there.
+- The timing models hold ``func`` only. A chip that times its test modes on
+  them gets the ``func`` arcs of the units and of the cluster.
+- Sign-off extracts its own parasitics, and the package carries the flow's.
+  The cluster's worst ``func`` setup slack at SS is +22.7 ps on them, against
+  +26.7 ps in the sign-off record.
+- The manifest names each file's log in the build folder, and the logs are not
+  part of the package.
