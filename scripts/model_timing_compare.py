@@ -82,7 +82,9 @@ def main():
             if abs(difference) > args.tolerance:
                 faults.append(f"{kind} worst slack in {mode} at {corner}: {model_worst:.1f} ps on the model, "
                               f"{flat_worst:.1f} ps flat")
-            if abs(endpoint_difference) > args.tolerance:
+            if count == 0:
+                faults.append(f"{kind} in {mode} at {corner}: no endpoint that both sides time")
+            elif abs(endpoint_difference) > args.tolerance:
                 faults.append(f"{kind} slack of {endpoint} in {mode} at {corner}: {endpoint_difference:+.1f} ps "
                               f"on the model against flat ({count} common endpoints)")
         rows.append(row)
