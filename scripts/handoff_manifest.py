@@ -124,6 +124,7 @@ def main():
     if faults:
         for fault in faults:
             print(f"  {fault}")
+        args.out.unlink(missing_ok=True)
         print(f"FAIL hand-off manifest: {len(faults)} faults, no manifest written")
         sys.exit(1)
 
