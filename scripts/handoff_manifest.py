@@ -44,7 +44,7 @@ def sha256(path):
 
 
 def git(*words):
-    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.rstrip()
 
 
 def run_of(path, level, build, work):
