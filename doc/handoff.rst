@@ -251,6 +251,93 @@ to 320 ps below the flat one at SS (``u_link3.done``). The model is
 pessimistic there, and 37 of the 386 common endpoints at SS differ by more
 than 10 ps.
 
+Against sign-off
+----------------
+
+Sign-off's slack check of the cluster
+(``signoff run signoff/vector_cluster.toml --only slack --out
+build/signoff/handoff_slack_cluster``) extracts its own parasitics and passed
+54 of 54 items. Its worst slacks are compared below with those of the
+sessions that wrote the package's constraints, which read the flow's
+parasitics. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, package
+     - Hold, sign-off
+     - Hold, package
+   * - func
+     - ss
+     - 26.7
+     - 22.7
+     - 31.9
+     - 30.2
+   * - func
+     - ff
+     - 192.0
+     - 191.3
+     - 8.5
+     - 7.8
+   * - func
+     - tt
+     - 138.9
+     - 137.9
+     - 18.2
+     - 17.6
+   * - shift
+     - ss
+     - 3064.2
+     - 3034.5
+     - 27.4
+     - 30.1
+   * - shift
+     - ff
+     - 3518.7
+     - 3514.1
+     - 4.5
+     - 5.8
+   * - shift
+     - tt
+     - 3367.1
+     - 3352.7
+     - 13.8
+     - 15.7
+   * - capture
+     - ss
+     - 3064.2
+     - 3028.3
+     - 27.4
+     - 30.1
+   * - capture
+     - ff
+     - 3518.7
+     - 3511.2
+     - 4.5
+     - 5.8
+   * - capture
+     - tt
+     - 3367.1
+     - 3349.6
+     - 13.8
+     - 15.7
+
+In ``func`` the two agree within 4 ps. In the test modes setup differs by up
+to 36 ps on slack of 3 ns, and sign-off gives ``shift`` and ``capture`` the
+same figures where the package's sessions do not. Sign-off therefore times
+other paths in the test modes, most likely those of the gated registers. Its
+written constraints
+(``timing/MODE/CORNER/effective.sdc``) also name other reference pins: in
+``func`` at SS, ``u_dma.u_write.u_buffer.g_entry[2].entry[116]`` for ``clk``
+and ``u_apb_registers.prdata[5]`` for ``pclk``, where the package names
+``u_link1.dma_read_data[223]`` and ``u_apb_registers.prdata[1]``. On the
+package's parasitics the mean clock arrival of each pair differs by 0.4 ps
+(``clk``) and 0.5 ps (``pclk``), so the port delays of the two files differ by
+less than 1 ps.
+
 Open points
 -----------
 
@@ -261,8 +348,9 @@ Open points
   listed failure until the chains are timed there.
 - The timing models hold ``func`` only. A chip that times its test modes on
   them gets the ``func`` arcs of the units and of the cluster.
-- Sign-off extracts its own parasitics, and the package carries the flow's.
-  The cluster's worst ``func`` setup slack at SS is +22.7 ps on them, against
-  +26.7 ps in the sign-off record.
+- Sign-off extracts its own parasitics, and the package carries the flow's, so
+  the package's constraints are exactly those of its own sessions and may name
+  other reference pins than sign-off's (see above).
+- The unit's constraints were not compared with a sign-off run of the unit.
 - The manifest names each file's log in the build folder, and the logs are not
   part of the package.
