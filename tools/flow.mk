@@ -56,6 +56,11 @@ export CLOCK_TREE_TOOL_OPTIONS = $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW))
 # Settings of the router's own that a level's stage script sources (tools/layout_hook.tcl).
 export LAYOUT_HOOK := tools/layout_hook.tcl
 
+# ESTIMATE HOOK
+# A level that sets ESTIMATE_FROM_RULES has its stages from the clock tree on source this
+# file, so that wire estimates follow the extraction rules (tools/estimate_hook.tcl).
+export ESTIMATE_HOOK := tools/estimate_hook.tcl
+
 # SIMULATION
 # Four-state simulation of RTL and netlists, with the cells' timing left out.
 # $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
