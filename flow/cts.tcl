@@ -75,8 +75,7 @@ stage_report 9_cts_built
 # margin is kept for what extraction and the cluster's flat timing take from hold, and
 # the setup margin for what global routing adds. Pin swaps and rebuilt logic are left
 # out, so that the netlist keeps the synthesized structure for equivalence.
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -skip_pin_swap
+repair_timing_by_class
 detailed_placement
 check_placement -verbose
 global_connect

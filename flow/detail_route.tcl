@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/checks.tcl
 source flow/stage_report.tcl
+source flow/repair.tcl
 
 # DETAILED ROUTE
 # Signals and clocks stay within MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, below the

@@ -17,8 +17,7 @@ stage_report 11_global_route_first
 # Slew, load and timing on the routed estimate, at both corners. Cells that repair moves
 # or adds are legalized and their nets routed again.
 repair_design_all_nets -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -skip_pin_swap
+repair_timing_by_class
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

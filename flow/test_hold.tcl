@@ -1,5 +1,6 @@
 source flow/load_corners.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)

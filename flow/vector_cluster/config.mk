@@ -112,22 +112,35 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 50
-CTS_SCRIPTS = flow/vector_cluster/cts.tcl flow/vector_cluster/unit_clocks.tcl $(LAYOUT_HOOK)
+# The view's insertion delay lies near the unit's latest register, so the builder left the
+# units' registers about 12 ps before the top's at FF (flat timing of cluster_route_4).
+# After the tree, each unit's clk pin takes delay cells until the middle of its registers,
+# read from the view, is nearest the top's mean (flow/vector_cluster/unit_clocks.tcl).
+export UNIT_CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_L
+CTS_SCRIPTS = flow/vector_cluster/cts.tcl flow/vector_cluster/unit_clocks.tcl $(LAYOUT_HOOK) $(ESTIMATE_HOOK)
 CTS_SETTINGS := CLOCK_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_CLUSTER_SIZE \
-    CTS_CLUSTER_DIAMETER CLOCK_TREE_TOOL_OPTIONS
+    CTS_CLUSTER_DIAMETER CLOCK_TREE_TOOL_OPTIONS UNIT_CLOCK_DELAY_CELL ESTIMATE_FROM_RULES
 
 # TIMING REPAIR
-# Margins in picoseconds, after the tree and after global routing, at SS and FF. Hold
-# at FF came out up to 22 ps below the global routes' estimate once the layout was
-# extracted, on the command port's inputs into the command queue, whose clock gates put
-# them up to 40 ps after the registers' mean arrival that the port delays count from.
-# The hold margin is therefore 30.
+# Margins in picoseconds, after the tree and after global routing, at SS and FF.
+# The wire estimates follow the extraction rules. Without them the global routes put the
+# tree 44 ps later than extraction, with twice its spread, and hold moved by up to 30 ps
+# from the estimate to the extracted layout. With them, scan and register paths moved by
+# at most 5 ps in 99% of cases and 14 ps at worst, so the margin of every path is that of
+# the unit, 10 ps.
+# A port's hold is timed against the registers' mean arrival with no common clock path,
+# and the command data cross the west channel, where detailed routing took up to 17 ps
+# from the estimate. The command data keep 30 ps, which leaves the 8 ps of the blocks
+# after that loss and about 5 ps of offset between the units' registers and the top's in
+# flat timing. The AXI read data and response keep 15 ps against their loss of up to 7 ps.
+export ESTIMATE_FROM_RULES = 1
 export SETUP_MARGIN = 10
-export HOLD_MARGIN = 30
+export HOLD_MARGIN = 10
+export HOLD_PORT_MARGINS = cmd_data* 30 m_axi_r* 15 m_axi_b* 15
 # The scan inputs are held at 0 in func as well, and drive the units' chains across the
 # spine, so their nets are repaired for slew with the other test controls.
 export TEST_CONTROL_PORTS = scan_en test_mode scan_in*
-REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN
+REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_PORT_MARGINS ESTIMATE_FROM_RULES
 
 # Shift and capture time for hold what func leaves untimed: the scan inputs into the first
 # flop of each chain, the resets, whose synchronizers are bypassed, and every path into
@@ -147,14 +160,14 @@ export DETAIL_ROUTE_ITERATIONS = 64
 DETAIL_ROUTE_SETTINGS := DETAIL_ROUTE_ITERATIONS
 
 # ECO
-# Flat timing counts the port budgets from the mean clock arrival of all registers, the
-# units' ones included, and so finds the command queue's clock about 95 ps later than
-# that: cmd_data[27] missed hold there by 7.3 ps at SS and 5.5 ps at FF, while the
-# cluster's own timing gave it +5.8 ps. Two buffers after that port mend it.
-ECO_SCRIPT := flow/eco.tcl
-export ECO_HOLD_PORTS = cmd_data[27]
+# A routed layout can take hold buffers after chosen ports, in a stage of its own that
+# runs only when ECO_HOLD_PORTS names some (flow/eco.tcl). With the command data repaired
+# to their own hold margin, no port needs one: the two buffers that cluster_route_4 put
+# after cmd_data[27] then only took setup from it, down to the cluster's worst +16.3 ps.
+export ECO_HOLD_PORTS =
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_STAGES = 2
+ECO_SCRIPT := $(if $(strip $(ECO_HOLD_PORTS)),flow/eco.tcl)
 ECO_SETTINGS := ECO_HOLD_PORTS ECO_HOLD_CELL ECO_HOLD_STAGES
 
 # FILL

@@ -41,6 +41,7 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_unit_clocks $::env(UNIT_CLOCK_DELAY_CELL)
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
@@ -60,8 +61,7 @@ stage_report 9_cts_built
 # Setup and hold at both corners, the fast one with the SRAMs' typical view and the units'
 # fast view. Pin swaps and rebuilt logic are left out, so that the netlist stays close to
 # the synthesized one for equivalence.
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -skip_pin_swap
+repair_timing_by_class
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -96,3 +96,74 @@ proc unit_clock_report {stage top_arrivals} {
     }
     close $stream
 }
+
+# Arrival of a unit's registers midway between the earliest and the latest, from the clock
+# arrival at its clk pin and the clock tree paths of its view, at one corner
+proc unit_register_middle {inst corner} {
+    set library_lists {slow LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES}
+    set master [[[ord::get_db_block] findInst $inst] getMaster]
+    set lib_file {}
+    foreach file $::env([dict get $library_lists $corner]) {
+        if {[string match */[$master getName]_*.lib $file]} {
+            set lib_file $file
+        }
+    }
+    if {$lib_file eq ""} {
+        error "no $corner timing view of [$master getName]"
+    }
+    lassign [clock_tree_paths $lib_file] slews min_paths max_paths
+    set pin [get_pins $inst/clk]
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at $inst/clk"
+    }
+    set slew [get_property $pin slew_max]
+    expr {($early + $late + [interpolate $slews $min_paths $slew] + [interpolate $slews $max_paths $slew]) / 2}
+}
+
+# UNIT CLOCK BALANCE
+# The tree builder drives a unit's clk pin early by the insertion delay that it takes from
+# the unit's view, which is near the unit's latest register rather than its middle, so the
+# units' registers came about 12 ps before the top's at the fast corner. The port budgets
+# count from the mean of all registers once the cluster is timed flat, and every unit
+# output met the spine's registers early. Each unit's clk pin is therefore delayed by
+# cells of buffer_cell, placed at the pin, as long as a cell brings the middle of the
+# unit's registers closer to the mean arrival of the top's registers at the fast corner.
+proc balance_unit_clocks {buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vector_unit"} {
+            continue
+        }
+        set name [$inst getName]
+        set target [mean_clock_arrival clk fast]
+        set offset [expr {[unit_register_middle $name fast] - $target}]
+        set added 0
+        while {$offset < 0} {
+            set iterm [$inst findITerm clk]
+            set old_net [$iterm getNet]
+            set box [$iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $buffer_cell \
+                -location $location -buffer_name unit_clock_delay -net_name unit_clock_delay]
+            estimate_parasitics -placement
+            set next [expr {[unit_register_middle $name fast] - $target}]
+            if {abs($next) >= abs($offset)} {
+                set new_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $old_net
+                odb::dbInst_destroy [$block findInst [get_full_name $buffer]]
+                odb::dbNet_destroy $new_net
+                estimate_parasitics -placement
+                break
+            }
+            set_dont_touch $buffer
+            set offset $next
+            incr added
+        }
+        puts [format "unit clock balance: %s %d cells, registers %.1f ps from the top's mean at fast, %.1f at slow" \
+            $name $added $offset [expr {[unit_register_middle $name slow] - [mean_clock_arrival clk slow]}]]
+    }
+}
