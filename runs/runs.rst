@@ -138,3 +138,13 @@ measured there (a dash).
      - 0
      - 0
      - 307.2 x 340.2, 42,042 own
+   * - ``cluster_route_5``
+     - cluster
+     - ``8bb0322``
+     - GDS, sign-off timing
+     - 0 (+60.5)
+     - 0
+     - +10.2
+     - 0 (46 edges over adjusted)
+     - 0
+     - 307.2 x 340.2, 33,924 own
