@@ -148,3 +148,13 @@ measured there (a dash).
      - 0 (14 edges over adjusted)
      - 0
      - 116.5 x 163.1, 35,955
+   * - ``cluster_route_5``
+     - cluster
+     - ``8bb0322``
+     - GDS, sign-off timing
+     - 0 (+60.5)
+     - 0
+     - +10.2
+     - 0 (46 edges over adjusted)
+     - 0
+     - 307.2 x 340.2, 33,924 own
