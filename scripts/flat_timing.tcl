@@ -15,6 +15,15 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# SHIFT
+# With scan_en held at 1 a clock gate passes no edge in this timer, so the registers behind
+# the gates, nearly all of them, went untimed in shift. Shift is timed with scan_en free:
+# every register is then clocked, and the functional paths that this adds are timed at the
+# shift period, which only adds hold checks that func also makes.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # TIMING
 set setup [sta::worst_slack -max]
 set setup_total [sta::total_negative_slack -max]
@@ -29,6 +38,16 @@ set report $::env(CHECK_OUT).paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
+# ENDPOINTS
+# Endpoints with a hold check, to show how much of the design each mode times.
+set timed 0
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        incr timed
+    }
+}
+
 # FIGURES
 set stream [open $::env(CHECK_OUT) w]
 puts $stream "corner $::env(CHECK_CORNER)"
@@ -42,6 +61,7 @@ puts $stream [format "hold_wns_ps %.1f" [expr {min(0.0, $hold)}]]
 puts $stream [format "hold_worst_ps %.1f" $hold]
 puts $stream [format "hold_tns_ps %.1f" $hold_total]
 puts $stream "hold_failing_endpoints $hold_failing"
+puts $stream "timed_endpoints $timed"
 close $stream
-puts [format "flat timing %s %s: setup worst %.1f ps, hold worst %.1f ps" \
-    $::env(CHECK_CORNER) $::env(SIGNOFF_MODE) $setup $hold]
+puts [format "flat timing %s %s: setup worst %.1f ps, hold worst %.1f ps, %d endpoints timed" \
+    $::env(CHECK_CORNER) $::env(SIGNOFF_MODE) $setup $hold $timed]

@@ -9,6 +9,13 @@ foreach cell $::env(CHECK_UNIT_SRAMS) {
 }
 set_propagated_clock [all_clocks]
 
+# SHIFT
+# As in flat timing: with scan_en held at 1 a clock gate passes no edge in this timer, so
+# shift is timed with scan_en free, on both sides of the comparison.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # ENDPOINTS
 # The worst setup and hold slack of every endpoint. An endpoint that one kind of check
 # does not reach is written as INF.
