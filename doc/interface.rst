@@ -643,6 +643,16 @@ room for 6 more transfers. ``dma_rd_data_valid`` has no ready: the cluster
 requests a beat only when it has room for its data. Read data comes back in
 request order, at least 4 cycles after the request enters the unit.
 
+Unit reset
+~~~~~~~~~~
+
+The unit registers ``rst_n`` once more. From the third ``clk`` edge after
+``rst_n`` falls until it rises, ``unit_busy``, ``unit_done``, ``unit_error``,
+``dma_rd_data_valid``, ``bist_done``, ``bist_fail`` and the four readys are 0.
+The readys rise within 4 cycles of the rise of ``rst_n`` with no other input.
+A reset empties the unit's queues and its kernel FIFO, also in an idle unit,
+and leaves memory contents undefined.
+
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
