@@ -33,49 +33,23 @@
     "sync": true
   },
   "bench": {
-    "top": "vector_cluster_tb",
+    "top": "vector_unit_tb",
     "files": [
-      "rtl/apb_core_bridge.sv",
-      "rtl/apb_registers.sv",
-      "rtl/axi_read_master.sv",
-      "rtl/axi_write_master.sv",
-      "rtl/beat_fifo.sv",
-      "rtl/broadcast_engine.sv",
-      "rtl/burst_length_fifo.sv",
-      "rtl/burst_planner.sv",
-      "rtl/clock_mux.sv",
-      "rtl/cluster_bist.sv",
-      "rtl/command_frontend.sv",
-      "rtl/command_queue.sv",
-      "rtl/core_registers.sv",
-      "rtl/dma_engine.sv",
-      "rtl/event_logic.sv",
-      "rtl/kernel_buffer_port.sv",
-      "rtl/reset_synchronizer.sv",
-      "rtl/sram_kernel.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/unit_link.sv",
-      "rtl/vector_cluster.sv",
       "model/vcl_model_pkg.sv",
-      "tb/vcl_bench_pkg.sv",
-      "tb/vector_cluster_tb.sv"
+      "tb/vector_unit_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_unit0",
     "plusargs": [
       "+test=full_load",
-      "+test=idle",
-      "+test=partial_load",
-      "+test=int16_long",
-      "+test=strided_conflicts",
-      "+test=dma_axi",
-      "+test=resets",
-      "+test=bist",
-      "+test=ordering",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=ops",
+      "+test=pressure +seed=1",
+      "+test=pressure +seed=2",
+      "+test=wake",
+      "+test=writeback",
+      "+test=bist +stuck_macro=u_bank2.u_macro",
+      "+test=bist +stuck_macro=g_lane[1].u_lane.u_scratch.u_macro"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,11 +36,6 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# The unit is tested where it stands, in the cluster's bench, whose RTL holds the kernel buffers.
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.v"]
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -56,33 +51,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=full_load"
-
-# UNIT BENCH
-# Drives the unit's own ports, where the cluster's ordering rules and its own operation
-# count would otherwise hide the unit's busy flag and DMA traffic during operations.
-[[extra_bench]]
-top = "vector_unit_tb"
-files = [
-  "rtl/clock_gate.sv",
-  "rtl/entry_fifo.sv",
-  "rtl/kernel_fifo.sv",
-  "rtl/unit_dma_port.sv",
-  "rtl/unit_sequencer.sv",
-  "rtl/unit_clock_control.sv",
-  "rtl/unit_bist.sv",
-  "rtl/bank_arbiter.sv",
-  "rtl/bank_crossbar.sv",
-  "rtl/sram_bank.sv",
-  "rtl/sram_scratch.sv",
-  "rtl/lane_multiplier.sv",
-  "rtl/lane_accumulator.sv",
-  "rtl/spill_adder.sv",
-  "rtl/lane_round_saturate.sv",
-  "rtl/vector_lane.sv",
-  "rtl/vector_unit.sv",
-  "models/fakeram_256x64.v",
-  "models/fakeregfile_64x64.v",
-  "model/vcl_model_pkg.sv",
-  "tb/vector_unit_tb.sv",
-]
-plusargs = ["+test=ops", "+test=pressure +seed=1", "+test=pressure +seed=2"]

@@ -11,6 +11,7 @@ module vector_unit_tb;
   localparam int CH_WR  = 2;
   localparam int CH_RD  = 3;
   localparam int WRITE_FLOOR = 256;   // rows below are loaded once and then only read, even under operations
+  localparam int RESET_READY = 4;     // cycles from the release of rst_n to high readies
 
   // CLOCK AND RESET
   real    period_ns;
@@ -79,6 +80,8 @@ module vector_unit_tb;
   longint   watchdog_cycles;
   int       error_total;
   bit       monitors_on;
+  string    stuck_macro;       // a macro model that drops bit 0 of every write
+  bit       stuck_macro_set;
   vcl_model model;
 
   function automatic void fail(string text);
@@ -388,30 +391,36 @@ module vector_unit_tb;
     rd_queue.delete();
     rd_waiting.delete();
     bist_start <= 1'b0;
-    ticks(length);
 
-    if (unit_busy !== 1'b0 || unit_done !== 1'b0 || unit_error !== 1'b0 || dma_rd_data_valid !== 1'b0 ||
-        bist_done !== 1'b0)
-      fail($sformatf("in reset: busy %b done %b error %b read valid %b bist_done %b", unit_busy, unit_done,
-                     unit_error, dma_rd_data_valid, bist_done));
+    // quiet from the third edge of the reset on
+    for (int n = 1; n <= length; n++) begin
+      @(posedge clk);
+      if (n >= 3 && {unit_busy, unit_done, unit_error, dma_rd_data_valid, bist_done, bist_fail, op_ready, kb_ready,
+                     dma_wr_ready, dma_rd_ready} !== '0) begin
+        fail($sformatf("in reset: busy %b done %b error %b read valid %b bist %b%b readies %b%b%b%b", unit_busy,
+                       unit_done, unit_error, dma_rd_data_valid, bist_done, bist_fail, op_ready, kb_ready,
+                       dma_wr_ready, dma_rd_ready));
+        break;
+      end
+    end
     rst_n <= 1'b1;
     model.core_reset();
 
-    // readies rise, the rest stays quiet
+    // readies rise with no other input, the rest stays quiet
     ready_all = 1'b0;
     waited = 0;
-    while (!ready_all && waited < 40) begin
+    while (!ready_all && waited < RESET_READY) begin
       @(posedge clk);
       waited++;
       if (unit_busy !== 1'b0 || unit_done !== 1'b0 || unit_error !== 1'b0 || dma_rd_data_valid !== 1'b0 ||
-          bist_done !== 1'b0)
-        fail($sformatf("after reset: busy %b done %b error %b read valid %b bist_done %b", unit_busy, unit_done,
-                       unit_error, dma_rd_data_valid, bist_done));
+          bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("after reset: busy %b done %b error %b read valid %b bist %b%b", unit_busy, unit_done,
+                       unit_error, dma_rd_data_valid, bist_done, bist_fail));
       ready_all = op_ready === 1'b1 && kb_ready === 1'b1 && dma_wr_ready === 1'b1 && dma_rd_ready === 1'b1;
     end
     if (!ready_all)
-      fail($sformatf("readies after reset: op %b kb %b write %b read %b", op_ready, kb_ready, dma_wr_ready,
-                     dma_rd_ready));
+      fail($sformatf("readies %0d cycles after reset: op %b kb %b write %b read %b", waited, op_ready, kb_ready,
+                     dma_wr_ready, dma_rd_ready));
     monitor_reset();
     monitors_on = 1'b1;
   endtask
@@ -490,22 +499,43 @@ module vector_unit_tb;
     $display("%s: %0d rows compared at cycle %0d", where, rows_compared - compared, cycle);
   endtask
 
+  task automatic check_rows(int first_row, int last_row);
+    int compared;
+    compared = rows_compared;
+    wait_idle();
+    for (int k = first_row / 4; k <= last_row / 4; k++)
+      request_read(k);
+    wait_drained();
+    if (rows_compared == compared)
+      fail($sformatf("rows %0d to %0d: nothing compared", first_row, last_row));
+  endtask
+
   task automatic run_bist();
+    int waited;
+
     @(posedge clk);
     bist_start <= 1'b1;
     @(posedge clk);
     bist_start <= 1'b0;
     ticks(6);
-    if (bist_done !== 1'b0)
-      fail("bist_done still high after a new start");
-    for (int n = 0; n < 8000 && bist_done !== 1'b1; n++)
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("after a new start: bist_done %b bist_fail %b", bist_done, bist_fail));
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 4000) begin
       @(posedge clk);
+      waited++;
+      if (bist_fail === 1'b1 && bist_done !== 1'b1 && !stuck_macro_set)
+        fail("bist_fail rose before bist_done on fault-free macros");
+    end
     if (bist_done !== 1'b1)
-      fail("bist_done did not rise");
-    else if (bist_fail !== 1'b0)
-      fail("bist_fail set on fault-free macros");
+      fail("bist_done did not rise within 4000 cycles");
+    else if (bist_fail !== stuck_macro_set)
+      fail($sformatf("bist_fail %b at bist_done, with %s", bist_fail,
+                     stuck_macro_set ? $sformatf("the macro %s stuck", stuck_macro) : "no macro stuck"));
     model.bist_done();
     ticks(4);
+    if (bist_done !== 1'b1 || bist_fail !== stuck_macro_set)
+      fail($sformatf("BIST outputs moved after done: bist_done %b bist_fail %b", bist_done, bist_fail));
   endtask
 
   // OPERATION BUILDERS
@@ -782,6 +812,214 @@ module vector_unit_tb;
     end
   endtask
 
+  // FULL LOAD
+  // The cluster's pointwise layer on one unit: each lane holds one window of 64 channels
+  // and each output takes the next kernel pair, so all lanes run INT8 with swap.
+  task automatic full_load_pass(input int count, output longint cycles, output longint macs, output longint reads,
+                                output realtime start_ns, output realtime end_ns);
+    op_t    op;
+    longint macs_before;
+    longint reads_before;
+    longint start;
+    int     done_before;
+
+    op = dot_op(KIND_DOT8, 1'b1, 9, 0, 105, 2, 32, count, 700, 12);
+    macs_before = model.macs_int8;
+    reads_before = model.bank_reads;
+    done_before = done_seen;
+    @(posedge clk);
+    start = cycle;
+    start_ns = $realtime;
+    send_op(op);
+    while (done_seen == done_before)
+      @(posedge clk);
+    cycles = cycle - start;
+    end_ns = $realtime;
+    macs = model.macs_int8 - macs_before;
+    reads = model.bank_reads - reads_before;
+    $display("full load pass: %0d outputs per lane, %0d cycles", count, cycles);
+  endtask
+
+  task automatic test_full_load();
+    longint  cycles_short;
+    longint  cycles_long;
+    longint  macs_short;
+    longint  macs_long;
+    longint  reads_short;
+    longint  reads_long;
+    realtime from_short;
+    realtime to_short;
+    realtime from_long;
+    realtime to_long;
+
+    burst_mode = 1'b1;
+    gap_pct = 0;
+    load_rows(0, 160);
+    wait_idle();
+
+    full_load_pass(16, cycles_short, macs_short, reads_short, from_short, to_short);
+    check_rows(700, 747);
+    full_load_pass(48, cycles_long, macs_long, reads_long, from_long, to_long);
+    check_rows(700, 747);
+
+    if (cycles_long <= cycles_short)
+      fail("the longer full-load pass did not take longer, so no rate can be measured");
+    else begin
+      real rate;
+      real read_pct;
+      rate = real'(macs_long - macs_short) / real'(cycles_long - cycles_short);
+      read_pct = 100.0 * real'(reads_long - reads_short) / real'(4 * (cycles_long - cycles_short));
+      $display("steady state: %0d INT8 MACs and %0d bank reads in %0d cycles", macs_long - macs_short,
+               reads_long - reads_short, cycles_long - cycles_short);
+      if (rate < 0.99 * real'(2 * LANES))
+        fail($sformatf("full load gives %0.2f INT8 MACs a cycle, not %0d", rate, 2 * LANES));
+      $display("FIGURE int8_macs_per_cycle %0.2f", rate);
+      $display("FIGURE bank_read_pct %0.1f", read_pct);
+    end
+    $display("FIGURE full_load_from_ns %0.0f", from_long);
+    $display("FIGURE full_load_to_ns %0.0f", to_long);
+  endtask
+
+  // WAKE EVENTS
+  // Each event reaches a unit that has been drained for a while, alone, so the unit's
+  // clock has to come back for it. The delays put it on every cycle around the drain.
+  task automatic wait_quiet(int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge clk);
+      if (unit_busy !== 1'b0 || unit_done !== 1'b0 || unit_error !== 1'b0 || dma_rd_data_valid !== 1'b0)
+        fail($sformatf("idle unit: busy %b done %b error %b read valid %b", unit_busy, unit_done, unit_error,
+                       dma_rd_data_valid));
+    end
+  endtask
+
+  // Waits for the next unit_done, or unit_error if error is set
+  task automatic expect_pulse(string what, bit error, int limit);
+    int seen;
+    int waited;
+    seen = error ? errors_seen : done_seen;
+    waited = 0;
+    while ((error ? errors_seen : done_seen) == seen && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if ((error ? errors_seen : done_seen) == seen)
+      fail($sformatf("%s: no pulse within %0d cycles", what, limit));
+  endtask
+
+  task automatic after_drain(int cycles);
+    wait_drained();
+    while (unit_busy !== 1'b0)
+      @(posedge clk);
+    ticks(cycles);
+  endtask
+
+  task automatic test_wake();
+    int  delays[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 12, 20, 60};
+    op_t op;
+
+    burst_mode = 1'b0;
+    gap_pct = 0;
+    load_rows(0, 64);
+    wait_idle();
+
+    foreach (delays[n]) begin
+      int beat_row;
+      beat_row = 136 + 8 * n;
+
+      // kernel beats alone leave busy low
+      after_drain(delays[n]);
+      supply_kernel(32);
+      while (kb_queue.size() != 0)
+        @(posedge clk);
+      wait_quiet(delays[n] + SETTLE + 1);
+
+      // the operation that takes them
+      op = dot(KIND_DOT16, 1'b0, 14, rand_range(0, 200), pick('{1, 4, 5}), 1, 8, 4, 4 * beat_row + 4, 1);
+      send_op(op);
+      expect_pulse("operation on kernel beats sent alone", 1'b0, 400);
+
+      // one DMA beat in, then read back, each alone
+      after_drain(delays[n]);
+      load_rows(beat_row, 1);
+      after_drain(delays[n]);
+      request_read(beat_row);
+      request_read(beat_row + 1);
+
+      // an illegal operation alone
+      after_drain(delays[n]);
+      send_op(illegal_op());
+      expect_pulse("illegal operation sent alone", 1'b1, 40);
+    end
+    check_rows(512, 1023);
+
+    // kernel words left in an idle unit are gone after a reset
+    supply_kernel(48);
+    while (kb_queue.size() != 0)
+      @(posedge clk);
+    wait_quiet(40);
+    apply_reset(16);
+    load_rows(0, 64);
+    after_drain(30);
+    send_op(dot(KIND_DOT16, 1'b0, 13, 10, 3, 1, 16, 4, 600, 1));
+    check_rows(600, 603);
+
+    // BIST started alone on a drained unit
+    after_drain(30);
+    run_bist();
+    after_drain(30);
+    load_rows(0, 64);
+    after_drain(30);
+    send_op(dot(KIND_DOT8, 1'b1, 7, 20, 2, 1, 8, 4, 620, 1));
+    check_rows(620, 623);
+  endtask
+
+  // WRITE-BACK UNDER BANK PRESSURE
+  // Operand reads of all lanes meet in one bank, every lane's results go to one bank, and
+  // DMA stores stream alongside, so that results wait in the lanes. The next operation
+  // reads the last row of every lane as soon as it starts.
+  task automatic test_writeback();
+    burst_mode = 1'b0;
+    gap_pct = 0;
+    load_rows(0, BEAT_ROWS);
+    wait_idle();
+
+    for (int n = 0; n < 24; n++) begin
+      int read_bank;
+      int result_bank;
+      int o_lane;
+      int rows;
+      int o_base;
+      op_t op;
+
+      read_bank = n % 4;
+      result_bank = (n / 4) % 4;
+      o_lane = pick('{4, 8, 12, 2, 6, 1});
+      rows = pick('{2, 3, 4});
+      o_base = 512 + 16 * (n % 8) + result_bank;
+      op = dot(n % 3 == 2 ? KIND_DOT8 : KIND_DOT16, n % 6 == 5, 14, 4 * rand_range(0, 30) + read_bank,
+               pick('{0, 4, 8}), pick('{0, 4}), pick('{1, 2, 3, 4}), 4 * rows, o_base, o_lane);
+      if (!op_rows_clean(op))
+        op.o_lane = 10'(rows);
+      send_op(op);
+      for (int k = 0; k < 32; k++)
+        request_read(rand_range(0, 63));
+
+      // every lane's last row is the first source row of the next operation
+      send_op(dot(KIND_DOT16, 1'b0, 15, o_base + rows - 1, int'(op.o_lane), 0, 4, 4, 256 + 4 * n, 1));
+      if (n % 6 == 5)
+        check_memory($sformatf("write-back %0d", n));
+    end
+    check_memory("write-back");
+  endtask
+
+  // MEMORY BIST WITH A STUCK MACRO
+  task automatic test_bist();
+    if (!stuck_macro_set)
+      fail("test=bist needs +stuck_macro=NAME");
+    run_bist();
+    run_bist();
+  endtask
+
   // MAIN
   initial begin
     period_ns = 0.0;
@@ -791,6 +1029,7 @@ module vector_unit_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.938;
+    stuck_macro_set = $value$plusargs("stuck_macro=%s", stuck_macro);
 
     // Set every variable here: gate-level runs start unset bench variables at random
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
@@ -825,10 +1064,18 @@ module vector_unit_tb;
     ticks(2);
     apply_reset(18);
 
-    if (test_name == "ops")
+    if (test_name == "full_load")
+      test_full_load();
+    else if (test_name == "ops")
       test_ops();
     else if (test_name == "pressure")
       test_pressure();
+    else if (test_name == "wake")
+      test_wake();
+    else if (test_name == "writeback")
+      test_writeback();
+    else if (test_name == "bist")
+      test_bist();
     else
       fail($sformatf("unknown test %s", test_name));
 
@@ -836,7 +1083,7 @@ module vector_unit_tb;
   end
 
   task automatic finish_bench();
-    if (rows_compared == 0)
+    if (rows_compared == 0 && test_name != "bist")
       fail("no row was compared with the model");
     $display("cycles %0d, operations %0d legal %0d illegal, rows compared %0d, busy checks %0d", cycle, legal_in,
              illegal_in, rows_compared, busy_checks);
