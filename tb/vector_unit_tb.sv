@@ -138,14 +138,19 @@ module vector_unit_tb;
   int hold[4];
   bit burst_mode;
   int gap_pct;
+  bit promise_mode;            // send in every cycle that a ready seen high still covers
+  longint promise_end[4];      // last pin cycle covered by the readys seen so far
 
   function automatic void sender_reset(int ch);
     ready_seen[ch] = 1'b0;
+    promise_end[ch] = -1;
     credit[ch] = 0;
     hold[ch] = 0;
   endfunction
 
   function automatic bit may_send(int ch, bit pending);
+    if (promise_mode)
+      return pending && cycle + 1 <= promise_end[ch];
     if (hold[ch] > 0) begin
       hold[ch]--;
       return 1'b0;
@@ -201,6 +206,17 @@ module vector_unit_tb;
       bit [255:0] beat;
       bit [263:0] write;
       read_t      r;
+
+      // A ready seen high here was the unit's output in cycle 'cycle', and it covers the
+      // transfers at the pins from that cycle to 'cycle' + 5.
+      if (op_ready === 1'b1)
+        promise_end[CH_OP] = cycle + BURST - 1;
+      if (kb_ready === 1'b1)
+        promise_end[CH_KB] = cycle + BURST - 1;
+      if (dma_wr_ready === 1'b1)
+        promise_end[CH_WR] = cycle + BURST - 1;
+      if (dma_rd_ready === 1'b1)
+        promise_end[CH_RD] = cycle + BURST - 1;
 
       send = may_send(CH_OP, op_queue.size() != 0);
       if (send) begin
@@ -700,6 +716,12 @@ module vector_unit_tb;
     send_op(fft_op(16, 8, 384, 32, 4, 4, 2, 0, 1));
     check_memory("kinds");
 
+    // counts that reach the top bits of the sequencer's counters
+    send_op(dot(KIND_DOT16, 1'b0, 12, 0, 0, 1, 1, 252, 256, 64));
+    send_op(spload_op(0, 0, 1, 1, 255));
+    send_op(fft_op(15, 8, 512, 100, 1, 1, 1, 2, 40));
+    check_memory("long counts");
+
     // illegal operations between legal ones
     send_op(dot(KIND_DOT16, 1'b0, 15, 0, 1, 4, 1, 32, 512, 8));
     send_op(illegal_op());
@@ -952,6 +974,23 @@ module vector_unit_tb;
     end
     check_rows(512, 1023);
 
+    // every queue filled as far as the readys promise, while an operation holds the banks
+    promise_mode = 1'b1;
+    after_drain(20);
+    supply_kernel(160);
+    while (kb_queue.size() != 0 && kb_ready === 1'b1)
+      @(posedge clk);
+    wait_quiet(20);
+    send_op(dot(KIND_DOT16, 1'b0, 15, 3, 1, 4, 40, 4, 640, 1));
+    for (int n = 0; n < 9; n++)
+      send_op(dot(KIND_DOT8, n % 2 == 1, 8, 4 * n, 2, 1, 3, 8, 660 + 8 * n, 2));
+    for (int k = 0; k < 12; k++)
+      request_read(rand_range(0, 63));
+    load_rows(200, 12);
+    check_rows(640, 800);
+    check_memory("queues at their promise");
+    promise_mode = 1'b0;
+
     // kernel words left in an idle unit are gone after a reset
     supply_kernel(48);
     while (kb_queue.size() != 0)
@@ -1039,6 +1078,7 @@ module vector_unit_tb;
     error_total = 0;
     monitors_on = 1'b0;
     burst_mode = 1'b0;
+    promise_mode = 1'b0;
     gap_pct = 0;
     rows_compared = 0;
     busy_checks = 0;
