@@ -618,7 +618,7 @@ every output leaves a register.
    * - ``bist_start``
      - in
      - 1
-     - one-cycle pulse that starts March C- on the unit's 10 macros
+     - one-cycle pulse that starts March C- on the unit's 8 macros (four banks and a scratchpad per lane)
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
