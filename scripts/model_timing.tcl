@@ -9,9 +9,14 @@ foreach cell $::env(CHECK_UNIT_SRAMS) {
 }
 set_propagated_clock [all_clocks]
 
+# CONSTRAINTS AS WRITTEN
+# The worst slacks with the constraints exactly as read, which the written SDC must repeat.
+set constraints_setup [sta::worst_slack -max]
+set constraints_hold [sta::worst_slack -min]
+
 # SHIFT
 # As in flat timing: with scan_en held at 1 a clock gate passes no edge in this timer, so
-# shift is timed with scan_en free, on both sides of the comparison.
+# the endpoints are timed in shift with scan_en free, on both sides of the comparison.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
@@ -33,6 +38,8 @@ puts $stream "corner $::env(CHECK_CORNER)"
 puts $stream "mode $::env(SIGNOFF_MODE)"
 puts $stream [format "setup_worst_ps %.2f" $setup]
 puts $stream [format "hold_worst_ps %.2f" $hold]
+puts $stream [format "constraints_setup_worst_ps %.2f" $constraints_setup]
+puts $stream [format "constraints_hold_worst_ps %.2f" $constraints_hold]
 set count 0
 foreach pin [sta::endpoints] {
     set late [get_property $pin slack_max]

@@ -18,6 +18,16 @@ def read_figures(path):
     return figures, endpoints
 
 
+def worst_common(model, flat, kind):
+    """The worst slack of each side over the endpoints that both time."""
+    column = 0 if kind == "setup" else 1
+    slacks = [(model[name][column], flat[name][column]) for name in model.keys() & flat.keys()]
+    slacks = [pair for pair in slacks if not any(math.isinf(slack) for slack in pair)]
+    if not slacks:
+        return None
+    return min(pair[0] for pair in slacks), min(pair[1] for pair in slacks)
+
+
 def worst_difference(model, flat, kind):
     """The largest difference, model less flat, over the endpoints that both time, with its endpoint."""
     column = 0 if kind == "setup" else 1
@@ -64,7 +74,7 @@ def main():
         # wrote them from the level's own files. Its figures are rounded to 0.1 ps.
         for kind in ("setup", "hold"):
             written = float(written_figures[f"{kind}_worst_ps"])
-            read = float(model_figures[f"{kind}_worst_ps"])
+            read = float(model_figures[f"constraints_{kind}_worst_ps"])
             if abs(read - written) > 0.051:
                 faults.append(f"{kind} worst slack in {mode} at {corner}: {read:.2f} ps on the written constraints, "
                               f"{written:.1f} ps where they were written")
@@ -74,14 +84,20 @@ def main():
                  for endpoints in (model_endpoints, flat_endpoints)]
         row = [mode, corner, f"{timed[0]}/{timed[1]}"]
         for kind in ("setup", "hold"):
-            model_worst = float(model_figures[f"{kind}_worst_ps"])
+            # Flat timing also times the unit's own registers, which the model hides and the
+            # unit's own sign-off judges, so the worst slacks are compared on common endpoints.
             flat_worst = float(flat_figures[f"{kind}_worst_ps"])
             (endpoint_difference, endpoint), count = worst_difference(model_endpoints, flat_endpoints, kind)
-            difference = model_worst - flat_worst
-            row += [f"{model_worst:.1f}", f"{flat_worst:.1f}", f"{difference:+.1f}", f"{endpoint_difference:+.1f}"]
-            if abs(difference) > args.tolerance:
-                faults.append(f"{kind} worst slack in {mode} at {corner}: {model_worst:.1f} ps on the model, "
-                              f"{flat_worst:.1f} ps flat")
+            common = worst_common(model_endpoints, flat_endpoints, kind)
+            if common is None:
+                row += ["-", f"{flat_worst:.1f}", "-", "-", "-"]
+            else:
+                difference = common[0] - common[1]
+                row += [f"{common[0]:.1f}", f"{common[1]:.1f}", f"{flat_worst:.1f}", f"{difference:+.1f}",
+                        f"{endpoint_difference:+.1f}"]
+                if abs(difference) > args.tolerance:
+                    faults.append(f"{kind} worst slack over common endpoints in {mode} at {corner}: "
+                                  f"{common[0]:.1f} ps on the model, {common[1]:.1f} ps flat")
             if count == 0:
                 faults.append(f"{kind} in {mode} at {corner}: no endpoint that both sides time")
             elif abs(endpoint_difference) > args.tolerance:
@@ -90,8 +106,8 @@ def main():
         rows.append(row)
 
     # TABLE
-    header = ["mode", "corner", "timed model/flat", "setup model", "setup flat", "difference", "worst endpoint",
-              "hold model", "hold flat", "difference", "worst endpoint"]
+    header = ["mode", "corner", "timed model/flat", "setup model", "setup flat", "flat all", "difference",
+              "worst endpoint", "hold model", "hold flat", "flat all", "difference", "worst endpoint"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
         if rows else [len(title) for title in header]
     print("  " + "  ".join(title.rjust(width) for title, width in zip(header, widths)))
