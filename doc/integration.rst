@@ -11,8 +11,8 @@ measured power and drop in *Pipit-VCL power and IR report*. The views that are
 handed over, and how they are built, are listed in *Pipit-VCL hand-off
 package*.
 
-Figures below name the run that measured them (records in ``runs/``). They
-will be taken again from the release run.
+Figures below name the run that measured them (records in ``runs/``). The
+layouts are those of the release run ``release_1``.
 
 Outline
 -------
@@ -30,11 +30,11 @@ X and Y, and its origin is the die's lower left corner.
    * - ``vector_cluster``
      - 312.552 x 345.600
      - 307.152 x 340.200, 2.7 um in from each die edge
-     - ``cluster_signoff_2``
+     - ``release_1``
    * - ``vector_unit``
      - 117.558 x 164.160
      - 116.478 x 163.080, 0.54 um in from each die edge
-     - ``unit_signoff_3``
+     - ``release_1``
 
 ``vector_cluster`` has no parameter that the chip sets. ``scan_in`` and
 ``scan_out`` are 176 bits wide in the stitched netlist. In functional use
@@ -46,8 +46,8 @@ Pins
 
 All signal pins lie on three edges over the spine, and the east edge has none.
 Positions are from the die's lower left corner, taken from the routed DEF of
-the layout signed off in ``cluster_signoff_2``. The pins of an edge alternate
-between its two layers.
+the layout signed off in ``cluster_signoff_2``, and the pins are unchanged in
+``release_1``. The pins of an edge alternate between its two layers.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ beside the north edge, since the AXI budget assumes a short path.
 Inside the cluster each unit has its 965 signal pins on M4, on the edge that
 faces the spine, from y 11.7 to 152.5 um of the unit in its own orientation
 (``N``, spine to the east), and its supply pins are its M6 straps
-(``unit_signoff_3``).
+(``unit_signoff_3``, unchanged in ``release_1``).
 
 Keep-outs
 ---------
@@ -233,8 +233,9 @@ they reset, and carry no hold requirement.
 
 Sign-off counts the budgets from the mean over the top's own registers. Our
 flat timing of both levels counts them from the mean over all registers,
-about 95 ps earlier because the units hold most of them (``cluster_route_4``).
-Both pass. The command port has the least hold margin.
+which lies earlier because the units hold most of them and their registers
+sit 17 to 19 ps before the top's at SS (``cluster_route_5``). Both pass. The
+command port has the least hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +244,8 @@ Both pass. The command port has the least hold margin.
      - Value
      - Run
    * - worst setup slack at SS, func, sign-off of the cluster
-     - +26.7 ps (``cmd_data[27]``)
-     - ``cluster_signoff_2``
+     - +60.2 ps (``cmd_data[15]``)
+     - ``release_1``
    * - port hold at FF, flat, func and capture
      - +1.6 ps and +1.5 ps (``cmd_data[23]``)
      - ``checks_final_1``
@@ -267,15 +268,15 @@ buffer tree of ``BUFx4`` with a fanout of at most 24.
    * - ``scan_in[0]`` to ``[139]``
      - 262 to 263
      - the units' flops, 35 chains a unit
-     - ``checks_final_1``
+     - ``release_1``
    * - ``scan_in[140]`` to ``[175]``
      - 253 to 254
      - the top's own flops, ``pclk`` flops included
-     - ``checks_final_1``
+     - ``release_1``
    * - all 176
      - 253 to 263, spread 4.0%
      - every chain shifted through in simulation of the routed netlists
-     - ``checks_final_1``
+     - ``release_1``
 
 A full load or unload takes 263 shift cycles, 2.63 us at 100 MHz. In shift the
 tester holds ``test_mode`` and ``scan_en`` at 1, and in capture ``test_mode`` at
@@ -317,7 +318,7 @@ One APB sequence tests all 34 SRAMs at once with March C-:
      - 0x4, to clear the BIST done bit
 
 A run holds ``cmd_ready`` low for 2,523 ``clk`` cycles (2.37 us), on the RTL
-and on the final netlist (``test=bist`` in ``cluster_signoff_2``).
+and on the final netlist (``test=bist`` in ``release_1``).
 
 A failure is reported by group, not by macro. ``BIST_STATUS`` bits 3 to 6 are
 ``u_unit0`` to ``u_unit3``, each covering the unit's four banks and four
@@ -358,10 +359,11 @@ these bands, each 16 um bump centred on a band of its own net:
      - 47.7 + 50j, j = 0 to 5
 
 These are the sources of the static IR analysis (``signoff/vector_cluster.bumps.toml``,
-written from the routed DEF of ``cluster_route_4``), which feeds each bump's
-band at points 2 um apart over its footprint. The limit of 3% a rail at 1.25
-times full-load power covers the drop from the bumps to the cells. The package
-and bump drop are outside it.
+written from the routed DEF of ``cluster_route_4``, whose M9 bands are
+unchanged in ``release_1``), which feeds each bump's band at points 2 um apart
+over its footprint. The limit of 3% a rail at 1.25 times full-load power covers
+the drop from the bumps to the cells. The package and bump drop are outside
+it.
 
 Estimates
 ---------

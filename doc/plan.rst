@@ -589,8 +589,8 @@ Before synthesis we planned with 27,000 cells at an average of 0.17 um² and six
 scratchpads, which gave a core of about 112.5 x 157.5 um. The outline was
 frozen from the synthesized area of the frozen RTL, with four lanes, as below.
 The floorplan stage computes it the same way and logs each term. The figures
-are those of the build signed off in run ``unit_signoff_3``, from its
-synthesis report and its floorplan log.
+are those of the release build, run ``release_1``, from its synthesis report
+and its floorplan log.
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +630,8 @@ A bank has 74 inputs (address, enable, write enable and 64 data bits) and a
 scratchpad 78 with its write mask tied, so the unit has 608 SRAM inputs. The
 first synthesis counted 27,968 cells and the frozen RTL 27,700. The locked
 outline goal of the unit is a die of at most 19,400 um², which the frozen die
-meets by 0.5%. Routed, the unit holds 36,127 cells, and cells and macros take
-9,879.1 um² against the 9,872.3 um² planned (run ``unit_signoff_3``).
+meets by 0.5%. Routed, the unit holds 35,955 cells, and cells and macros take
+9,883.1 um² against the 9,872.3 um² planned (run ``release_1``).
 
 Inside the unit, the four banks form a 2 x 2 block in the middle with their pin
 edges facing out. Half of the lanes sit on each side of the block, each

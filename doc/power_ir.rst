@@ -5,8 +5,8 @@ The cluster runs from one always-on supply (VDD, VSS at 0.7 V typical) and
 saves power in idle by clock gating and by keeping every SRAM disabled. These
 notes give the power of the routed cluster in the bench's three workloads, the
 power grid as built, and the static IR drop of both levels. The layouts are
-those signed off in ``cluster_signoff_2`` and ``unit_signoff_3``. Every figure
-names the run that made it, and will be taken again from the release run.
+those of the release run ``release_1``. Every figure names the run that made
+it.
 
 The SRAMs have only typical-only views and no measured power. Their power
 comes from the per-macro estimates of the specification, and every figure that
@@ -18,8 +18,8 @@ Workloads
 
 The bench's workloads are simulated on the routed netlists of both levels, and
 the activity of each steady-state window is annotated on every cell pin
-(739,818 of 739,818 pins). Power is computed at the typical corner with the
-extracted parasitics (``make checks STAGE=final``, run ``checks_final_1``).
+(720,544 of 720,544 pins). Power is computed at the typical corner with the
+extracted parasitics (``make checks STAGE=final``, run ``release_1``).
 
 .. list-table::
    :header-rows: 1
@@ -52,41 +52,38 @@ combinational everything else.
      - Idle
      - Partial load
    * - sequential
-     - 12.46
-     - 1.12
-     - 3.58
+     - 12.44
+     - 1.13
+     - 3.60
    * - combinational
-     - 12.90
-     - 1.38
-     - 3.49
+     - 12.57
+     - 1.25
+     - 3.33
    * - clock tree
-     - 10.11
-     - 1.74
-     - 3.61
+     - 10.69
+     - 1.93
+     - 3.88
    * - standard cells
-     - 35.45
-     - 4.24
-     - 10.68
+     - 35.69
+     - 4.31
+     - 10.81
    * - share of full load
      - 100%
-     - 12.0% (at most 15%)
-     - 30.1% (at most 40%)
+     - 12.1% (at most 15%)
+     - 30.3% (at most 40%)
    * - clock tree share
-     - 28.5%
-     - 41.1%
-     - 33.8%
+     - 30.0%
+     - 44.7%
+     - 35.9%
 
-Run: ``checks_final_1`` (``check-power`` and its figure files).
+Run: ``release_1`` (``check-power`` and its figure files).
 
 By level
 ~~~~~~~~
 
 The split by level comes from the same netlists, parasitics and activity,
-with each unit instance summed over the cells inside it. We ran
-``scripts/power.tcl`` as ``check-power`` runs it with ``STAGE=final``, one
-session for each workload on one thread, on the build and activity of
-``checks_final_1``. Its totals and kinds repeat that run's to the last digit.
-The SRAMs are left out here.
+with each unit instance summed over the cells inside it. ``check-power``
+writes it beside the kinds (``release_1``). The SRAMs are left out here.
 
 .. list-table::
    :header-rows: 1
@@ -96,36 +93,36 @@ The SRAMs are left out here.
      - Idle
      - Partial load
    * - ``u_unit0``
-     - 8.01
-     - 0.39
-     - 7.01
+     - 8.09
+     - 0.43
+     - 7.07
    * - ``u_unit1``
-     - 8.02
-     - 0.39
-     - 0.39
+     - 8.09
+     - 0.43
+     - 0.43
    * - ``u_unit2``
-     - 8.02
-     - 0.39
-     - 0.39
+     - 8.10
+     - 0.43
+     - 0.43
    * - ``u_unit3``
-     - 8.01
-     - 0.39
-     - 0.39
+     - 8.09
+     - 0.43
+     - 0.43
    * - four units
-     - 32.05
-     - 1.56
-     - 8.18
+     - 32.36
+     - 1.72
+     - 8.36
    * - top's own cells
-     - 3.40
-     - 2.68
-     - 2.51
+     - 3.32
+     - 2.60
+     - 2.45
    * - standard cells
-     - 35.45
-     - 4.24
-     - 10.68
+     - 35.69
+     - 4.31
+     - 10.81
 
-An idle unit draws 4.9% of its full-load power. The top's free-running logic
-changes little between workloads and makes up 63% of the idle power, so the
+An idle unit draws 5.3% of its full-load power. The top's free-running logic
+changes little between workloads and makes up 60% of the idle power, so the
 idle fraction depends mostly on the spine.
 
 Idle and partial load
@@ -146,10 +143,10 @@ reason.
      - Run
    * - flops behind a clock gate
      - 98.6% (unit 98.8%, top 97.6%), at least 92%
-     - ``checks_final_1``
+     - ``release_1``
    * - SRAM enable pins high in the idle window, RTL and routed netlists
      - 0 of 50, on 34 SRAMs
-     - ``checks_final_1``
+     - ``release_1``
 
 SRAM power (estimate)
 ---------------------
@@ -159,7 +156,7 @@ analysis charges every SRAM at that rate in full load, although the workload
 reads far less (12.5% of bank cycles, see the README's deviations). For the
 power of the workloads themselves we also scale each macro's estimate by the
 share of cycles in which its enable is high in the routed netlists' activity
-of ``checks_final_1`` (the high time of each SRAM's enable pins in the
+of ``release_1`` (the high time of each SRAM's enable pins in the
 workload's activity file, read with ``scripts/saif.py``). A two-port scratchpad counts one access in a cycle in
 which either port is enabled, and its two ports are taken to be enabled in
 the same cycles.
@@ -189,7 +186,7 @@ the same cycles.
      - 0
 
 The estimates are the locked ``[power.macro_mw]`` figures of sign-off. No
-enable is high in idle (``checks_final_1``), so the estimates give no SRAM
+enable is high in idle (``release_1``), so the estimates give no SRAM
 power there. The typical-only views do give leakage, 0.129 mW a macro,
 4.38 mW for all 34.
 
@@ -214,7 +211,7 @@ power there. The typical-only views do give leakage, 0.129 mW a macro,
      - 38.6 (``u_unit0`` 35.3)
 
 The last row is what the views' own power tables give for the same activity
-(``checks_final_1``, macro group). It grows with the cycles in which a macro's
+(``release_1``, macro group). It grows with the cycles in which a macro's
 clock runs rather than with its accesses (partial load, with one unit's eight
 macros clocked, gives about a quarter of full load), so we use it only for the
 leakage.
@@ -230,25 +227,27 @@ Cluster power (estimate)
      - Idle
      - Partial load
    * - standard cells
-     - 35.45
-     - 4.24
-     - 10.68
+     - 35.69
+     - 4.31
+     - 10.81
    * - SRAMs at one access a cycle
      - 130.0
      - 0
      - 28.0
    * - cluster, SRAMs at one access a cycle
-     - 165.5
-     - 4.24
-     - 38.7
+     - 165.7
+     - 4.31
+     - 38.8
    * - cluster, SRAMs at the measured share
-     - 45.6
-     - 4.24
-     - 13.6
+     - 45.8
+     - 4.31
+     - 13.7
 
-Sign-off analyses its own full-load window (the whole ``test=full_load`` run,
-5,817 ns) and charges every SRAM with the locked estimate on top of the power
-that its view gives. That is the power under the IR figures below.
+Sign-off analyses its own full-load window, the whole ``test=full_load`` run
+of each level's own bench (4,349 ns for the unit, 5,817 ns for the cluster),
+and charges every SRAM with the locked estimate on top of the power that its
+view gives. The cluster counts each unit at the unit's own figure. That is the
+power under the IR figures below.
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +257,13 @@ that its view gives. That is the power under the IR figures below.
      - SRAMs and units
      - Run
    * - ``vector_unit``
-     - 61.4 mW
-     - 54.8 mW of SRAMs (28.0 of them the estimates)
-     - ``unit_signoff_3``
-   * - ``vector_cluster``, units as 61.4 mW each
-     - 273.3 mW
-     - 268.2 mW
-     - ``cluster_signoff_2``
+     - 71.7 mW
+     - 62.3 mW of SRAMs (28.0 of them the estimates)
+     - ``release_1``
+   * - ``vector_cluster``, units as 71.73 mW each
+     - 314.3 mW
+     - 309.4 mW
+     - ``release_1``
 
 Power grid
 ----------
@@ -274,7 +273,8 @@ channel. A unit's supply pins are its M6 straps, 31 of each net, which
 the cluster's M7 straps cross and join through vias. The units carry no M7, so
 over the unit columns M7 gets two more strap pairs in each 10.8 um pitch. M8
 and M9 form a mesh of wide bands under the bumps. Straps are counted in the
-routed DEFs of ``cluster_route_4`` and ``unit_route_2``.
+routed DEFs of ``cluster_route_4`` and ``unit_route_2``, and the release
+layouts of ``release_1`` have the same.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +333,9 @@ cross them join those rails, and each scratchpad gets extra M5 straps at
 
 The bumps are 16 um squares, 36 VDD and 42 VSS, each net on a 50 um grid with
 the two grids 25 um apart in x and y (``signoff/vector_cluster.bumps.toml``,
-from the routed DEF of ``cluster_route_4``). Each bump feeds the M9 straps of
-its band at points 2 um apart over its footprint. The integration notes give
+from the routed DEF of ``cluster_route_4``, whose M9 bands are unchanged in
+``release_1``). Each bump feeds the M9 straps of its band at points 2 um apart
+over its footprint. The integration notes give
 the bump centres.
 
 Static IR drop (estimate)
@@ -356,35 +357,40 @@ load, 2.4% in all.
      - Where (um, from the level's lower left corner)
      - Run
    * - unit, VDD
-     - 0.41% (2.86 mV)
+     - 0.48% (3.34 mV)
      - 0.5%
      - scratchpads of lanes 0 and 2 (4.7, 121.9) and (96.7, 121.9)
-     - ``unit_signoff_3``
+     - ``release_1``
    * - unit, VSS
-     - 0.38% (2.65 mV)
+     - 0.44% (3.10 mV)
      - 0.5%
      - the same scratchpads
-     - ``unit_signoff_3``
+     - ``release_1``
    * - top, VDD
-     - 1.30% (9.09 mV)
+     - 1.52% (10.61 mV)
      - 1.9%
      - current point of ``u_unit1`` (61.5, 85.0)
-     - ``cluster_signoff_2``
+     - ``release_1``
    * - top, VSS
-     - 1.60% (11.21 mV)
+     - 1.87% (13.09 mV)
      - 1.9%
      - current point of ``u_unit3`` (251.1, 85.3)
-     - ``cluster_signoff_2``
+     - ``release_1``
    * - top's own cells, VDD
-     - 0.69% (4.84 mV)
+     - 0.73% (5.11 mV)
      -
-     - channel, west part (65.4, 169.8)
-     - ``cluster_signoff_2``
+     - channel, west part (62.3, 171.5)
+     - ``release_1``
    * - top's own cells, VSS
-     - 0.71% (4.94 mV)
+     - 0.59% (4.15 mV)
      -
-     - beside the AXI pins on the north edge (173.7, 341.8)
-     - ``cluster_signoff_2``
+     - beside the AXI pins on the north edge (168.2, 342.4)
+     - ``release_1``
+
+The unit's drop and the top's drop under the units are higher than before the
+release, because the unit's power now comes from the unit's own bench, which
+keeps all four lanes and their SRAMs busier than the cluster bench's
+``u_unit0`` did (71.7 mW against 61.4 mW).
 
 Our own IR check adds, for each unit copy, the unit's worst drop to the top's
 worst drop inside that unit's outline, and scales the sum to 1.25 times full
@@ -429,8 +435,8 @@ Not analysed
 - Dynamic drop. Only static drop from average power was analysed, with no
   switching waveforms, decoupling or package model.
 - Electromigration. The IR runs report the largest current in a grid resistor
-  (0.64 mA in the unit, 5.7 mA in the cluster), but no check held the grid or
-  the signal wires to current-density limits.
+  (0.70 mA in the unit, 6.7 mA in the cluster, ``release_1``), but no check
+  held the grid or the signal wires to current-density limits.
 - The drop of the package and the bumps, which lies outside the 3% limit.
 - SRAM power from real macro data. Every SRAM figure rests on the per-macro
   estimates or on the typical-only views.
