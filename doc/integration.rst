@@ -234,8 +234,7 @@ they reset, and carry no hold requirement.
 Sign-off counts the budgets from the mean over the top's own registers. Our
 flat timing of both levels counts them from the mean over all registers,
 which lies earlier because the units hold most of them and their registers
-sit 17 to 19 ps before the top's at SS (``cluster_route_5``). Both pass. The
-command port has the least hold margin.
+sit 17 to 19 ps before the top's at SS (``cluster_route_5``). Both pass.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +245,12 @@ command port has the least hold margin.
    * - worst setup slack at SS, func, sign-off of the cluster
      - +60.2 ps (``cmd_data[15]``)
      - ``release_1``
-   * - port hold at FF, flat, func and capture
-     - +1.6 ps and +1.5 ps (``cmd_data[23]``)
-     - ``checks_final_1``
+   * - worst hold at FF, flat, every mode
+     - +6.5 ps (inside a unit)
+     - ``release_1``
+   * - command port hold at FF, func, flat
+     - +17.7 ps
+     - ``cluster_route_5``
 
 Scan
 ----

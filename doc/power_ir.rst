@@ -407,17 +407,21 @@ an upper bound, because it adds the worst of each level wherever they lie.
      - Limit
      - Run
    * - VDD
-     - 1.62% under ``u_unit1``
-     - 0.51%
-     - 2.13%
+     - 1.89% under ``u_unit1``
+     - 0.60%
+     - 2.49%
      - 3%
-     - ``checks_final_1``
+     - ``release_1``
    * - VSS
-     - 2.00% under ``u_unit3``
-     - 0.47%
-     - 2.48%
+     - 2.34% under ``u_unit3``
+     - 0.55%
+     - 2.89%
      - 3%
-     - ``checks_final_1``
+     - ``release_1``
+
+The top's own cells, away from the units, reach 0.93% of VDD and 0.83% of VSS
+at 1.25 times full load. VSS leaves 0.11% of the 3%, all of it resting on the
+SRAM power estimates.
 
 The map shows VDD on the left and VSS on the right, from dark blue at no drop
 to red at 3%, with the units' SRAMs left blank (``make doc/images/ir_map.png``).

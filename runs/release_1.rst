@@ -39,7 +39,17 @@ into its own folder (``build/signoff/vector_unit_release`` and
 
 ::
 
-    @RELEASE_RUNS@
+    FAIL  mutants   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    PASS  record    18 of 18 items passed
+    SIGNOFF FAIL vector_unit (not signed off): 28 passed; failed: mutants
+    FAIL  levels    fail vector_unit: build/signoff/vector_unit_release/report.json says FAIL
+    PASS  record    23 of 23 items passed
+    SIGNOFF FAIL vector_cluster (not signed off): 29 passed; failed: levels
+
+At the release bars an open item fails, so the unit fails on its mutants and
+the cluster on the unit's verdict. Nothing else failed at either level, and
+both record items passed against the figures of the normal run. The unit's
+run took 29 minutes and the cluster's 57.
 
 Figures
 -------
@@ -92,7 +102,24 @@ Own checks
 
 ::
 
-    @OWN_CHECKS@
+    PASS scan shift vector_unit, final: 35 chains simulated, 262 to 263 flops (spread 0.4%)
+    PASS scan shift vector_cluster, final: 176 chains simulated, 253 to 263 flops (spread 4.0%)
+    PASS scan shift vector_cluster-black-box, final: 36 chains simulated, 253 to 254 flops (spread 0.4%), 140 chains through black boxes not simulated
+    PASS four-state reset (RTL): 11 control outputs known in all 800 samples after reset
+    PASS four-state reset (final netlists): 11 control outputs known in all 800 samples after reset
+    PASS clock gating (final, at least 92% of flops): vector_unit 98.8% (9078 of 9185), vector_cluster 97.6% (8894 of 9115), total 98.6% (45206 of 45855)
+    PASS SLVT share (final, at most 28% of cells): vector_unit 5.4% (1948 of 35955), vector_cluster 0.8% (274 of 33093), total 4.6% (8066 of 176913)
+    PASS SRAM enables in idle (RTL): 50 enable pins of 34 SRAMs over 3752 ns, 0 not at 0 throughout
+    PASS SRAM enables in idle (final netlists): 50 enable pins of 34 SRAMs over 3752 ns, 0 not at 0 throughout
+    PASS power fractions (final): full load 35.69 mW, idle 4.31 mW = 12.1% (at most 15%), partial load 10.81 mW = 30.3% (at most 40%)
+    PASS flat timing (final, propagated clocks): worst slack in ps, setup ss func +34.8, hold ss func +26.0, setup ss shift +1985.6, hold ss shift +25.6, setup ss capture +3112.5, hold ss capture +25.6, hold ff func +6.5, hold ff shift +6.5, hold ff capture +6.5
+    PASS clock skew vector_unit (final): all 9185 flops 29.0 ps (latency 267.2 to 296.2 ps), limits 80 ps in a block and 80 ps in all
+    PASS clock skew vector_cluster (final): u_unit0 29.0 ps, u_unit1 29.0 ps, u_unit2 29.0 ps, u_unit3 29.0 ps, all 45772 flops 33.2 ps (latency 441.8 to 475.1 ps), limits 80 ps in a block and 100 ps in all
+    PASS  IR drop of both levels at 1.25 x full load: VDD 2.49%, VSS 2.89%, at most 3% a rail
+
+All 14 checks passed. Flat timing now times shift with ``scan_en`` free
+(141,900 endpoints, against 95,408 in func), since the timer passes no edge
+through a clock gate whose test enable is held at 1.
 
 DRC coverage
 ------------
