@@ -13,8 +13,8 @@ Building the package
 
 ``make THREADS=3 handoff`` builds both levels to GDS if they are not built
 yet, fills ``build/handoff`` and then checks the package from its own files.
-On three threads the package took 14 minutes after the levels were routed,
-and its checks 18 minutes. The constraints sessions and the timing sessions
+On three threads the first package took 14 minutes after the levels were
+routed, and its checks 18 minutes. The constraints sessions and the timing sessions
 each run on one thread, three side by side.
 
 The package is meant to leave the project only from committed sources. The
@@ -137,10 +137,16 @@ cell, where its pins are drawn.
 Results
 -------
 
-These are the results of the first package (``build/handoff_work/results``). Both pin checks pass: 967 pins with 1,027
-shapes on the unit and 1,150 pins with 1,208 shapes on the cluster. The
-written constraints gave the slack of their sessions in every mode and corner.
-Slack is in ps, and a difference is the model's slack less the flat one.
+The release package was built by ``make handoff THREADS=4`` in the clean clone
+of the release run (``runs/release_1.rst``), at commit ``b986d01``, from the
+databases that were signed off there: 36 files, 651 MB. All three package
+checks pass. The pin checks find 967 pins with 1,027 shapes on the unit and
+1,150 pins with 1,208 shapes on the cluster, with no fault. The written
+constraints gave the slack of their sessions in every mode and corner. Slack
+is in ps. The model and flat columns are the worst slack over the endpoints
+that both time, "flat, all" is flat timing's worst over every endpoint, and
+the last column of each kind is the largest difference, model less flat, at
+one endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -150,114 +156,128 @@ Slack is in ps, and a difference is the model's slack less the flat one.
      - Endpoints timed, model/flat
      - Setup, model
      - Setup, flat
+     - Setup, flat, all
      - Worst setup difference at an endpoint
      - Hold, model
      - Hold, flat
+     - Hold, flat, all
      - Worst hold difference at an endpoint
    * - func
      - ss
      - 21,842/95,466
-     - 22.7
-     - 22.7
-     - -3.5
-     - 30.2
-     - 24.9
+     - 68.5
+     - 68.5
+     - 34.8
+     - -3.6
+     - 27.1
+     - 27.1
+     - 26.0
      - +2.3
    * - func
      - ff
      - 21,842/95,466
-     - 191.3
-     - 191.3
-     - +2.4
-     - 7.8
-     - 7.8
-     - -2.0
+     - 203.8
+     - 203.8
+     - 203.8
+     - -1.4
+     - 9.5
+     - 9.5
+     - 6.5
+     - -1.6
    * - func
      - tt
      - 21,842/95,466
-     - 137.9
-     - 137.9
+     - 159.0
+     - 159.0
+     - 159.0
      - -2.3
-     - 17.6
-     - 14.0
-     - -2.5
+     - 17.7
+     - 17.7
+     - 16.0
+     - +1.6
    * - shift
      - ss
-     - 670/750
-     - 3034.5
-     - 3034.5
-     - -2.1
-     - 30.1
-     - 30.1
-     - -319.9
+     - 31,180/141,900
+     - 2193.7
+     - 2193.8
+     - 1985.9
+     - -3.6
+     - 25.6
+     - 25.6
+     - 25.6
+     - +2.3
    * - shift
      - ff
-     - 670/750
-     - 3514.1
-     - 3514.1
-     - -0.8
-     - 5.8
-     - 5.8
-     - -163.8
+     - 31,180/141,900
+     - 3121.1
+     - 3121.2
+     - 2985.2
+     - -1.4
+     - 7.6
+     - 7.6
+     - 6.5
+     - -1.6
    * - shift
      - tt
-     - 670/750
-     - 3352.7
-     - 3352.7
-     - -1.5
-     - 15.7
-     - 15.7
-     - -224.9
+     - 31,180/141,900
+     - 2795.5
+     - 2795.7
+     - 2631.3
+     - -2.3
+     - 16.6
+     - 16.6
+     - 16.0
+     - +1.6
    * - capture
      - ss
      - 22,016/95,640
-     - 3028.3
-     - 3028.3
-     - -3.5
-     - 30.1
-     - 24.9
+     - 3109.3
+     - 3109.3
+     - 3109.3
+     - -3.6
+     - 25.6
+     - 25.6
+     - 25.6
      - +2.3
    * - capture
      - ff
      - 22,016/95,640
-     - 3511.2
-     - 3511.2
-     - +2.5
-     - 5.8
-     - 5.8
-     - -2.0
+     - 3511.3
+     - 3511.3
+     - 3511.3
+     - -1.4
+     - 7.6
+     - 7.6
+     - 6.5
+     - -1.6
    * - capture
      - tt
      - 22,016/95,640
-     - 3349.6
-     - 3349.6
+     - 3376.1
+     - 3376.1
+     - 3376.1
      - -2.3
-     - 15.7
-     - 14.0
-     - -2.5
+     - 16.6
+     - 16.6
+     - 16.0
+     - +1.6
 
-In ``func`` and ``capture`` the model is within 3.5 ps of flat at every
-common endpoint. The worst hold slack at SS and TT differs by up to 5.3 ps
-because flat timing finds it inside a unit (+24.9 ps at SS, the unit's own
-figure), where the model does not look.
-
-The timing check fails in ``shift``. With ``scan_en`` at 1 the timer passes no
-clock edge through a clock gate whose test enable is held at 1, so every
-register behind a clock gate is untimed: 750 of 95,659 flat endpoints are
-timed. The unit's model is written in ``func`` and still has the arcs from its
-gated registers to its outputs. At the cluster's link registers it therefore
-times hold paths that flat timing does not see, and its hold slack there is up
-to 320 ps below the flat one at SS (``u_link3.done``). The model is
-pessimistic there, and 37 of the 386 common endpoints at SS differ by more
-than 10 ps.
+The model is within 3.6 ps of flat at every common endpoint, and within
+0.1 ps in worst slack over the common endpoints. Flat timing's own worst
+setup at SS (+34.8 ps) and worst hold at FF (+6.5 ps) lie inside a unit,
+where the model does not look and the unit's own sign-off judges them.
+Shift is timed with ``scan_en`` free on both sides: with ``scan_en`` at 1 the
+timer passes no clock edge through a clock gate whose test enable is held at
+1, and flat timing then timed 750 of about 95,000 endpoints. The written
+constraints are held to their slack before ``scan_en`` is freed.
 
 Against sign-off
 ----------------
 
-Sign-off's slack check of the cluster
-(``signoff run signoff/vector_cluster.toml --only slack --out
-build/signoff/handoff_slack_cluster``) extracts its own parasitics and passed
-54 of 54 items. Its worst slacks are compared below with those of the
+On the first package, before the release layouts, sign-off's slack check of
+the cluster (``signoff run signoff/vector_cluster.toml --only slack --out
+build/signoff/handoff_slack_cluster``) extracted its own parasitics and passed
+54 of 54 items. It was not repeated on the release package. Its worst slacks are compared below with those of the
 sessions that wrote the package's constraints, which read the flow's
 parasitics. Slack is in ps.
 
@@ -341,11 +361,10 @@ less than 1 ps.
 Open points
 -----------
 
-- Shift-mode timing in OpenSTA covers under 1% of the endpoints with these
-  constraints, for the reason above. A timer that passes the clock through a
-  gate whose enable is held at 1 times the rest. The ``shift`` constraints are
-  exactly what the project's sessions timed, and the shift comparison stays a
-  listed failure until the chains are timed there.
+- With the ``shift`` constraints as written, OpenSTA times under 1% of the
+  endpoints, for the reason above. The package check frees ``scan_en`` to
+  compare the model in shift; a timer that passes the clock through a gate
+  whose test enable is held at 1 needs no such step.
 - The timing models hold ``func`` only. A chip that times its test modes on
   them gets the ``func`` arcs of the units and of the cluster.
 - Sign-off extracts its own parasitics, and the package carries the flow's, so

@@ -124,7 +124,24 @@ through a clock gate whose test enable is held at 1.
 DRC coverage
 ------------
 
-@DRC_COVERAGE@
+Sign-off's DRC checks a sample of each die's windows. Further draws with
+``--seed`` ran on the same layouts (the GDS hashes equal the release run's),
+each with ``-j 3`` or ``-j 4`` into its own folder, and
+``scripts/drc_coverage.py`` counted the distinct windows over the release
+run's draw and theirs. Every draw passed with no violation.
+
+::
+
+    PASS drc coverage vector_unit: 111 of 204 windows (54.4%, at least 50%) over 5 runs
+    FAIL drc coverage vector_cluster: 533 of 1120 windows (47.6%, at least 50%) over 6 runs
+
+The unit's draws used seeds 2 to 5 and the cluster's seeds 2 to 6. Each of
+the cluster's draws added fewer new windows (103, 66, 61, 41, 38), so the
+draws are not independent of each other, and at that rate two or three more
+would be needed to pass half. They did not fit in the time of this release,
+and the cluster's coverage stands listed in ``signoff/pending``. The script
+failed on one run alone (41 of 204 unit windows, 20.1%) and on two runs of
+different layouts, which it refuses.
 
 Not run
 -------

@@ -158,3 +158,23 @@ measured there (a dash).
      - 0 (46 edges over adjusted)
      - 0
      - 307.2 x 340.2, 33,924 own
+   * - ``release_1`` (unit)
+     - unit
+     - ``edb6814``
+     - clean clone to GDS, whole sign-off and release bars
+     - 0 (+35.7)
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 116.5 x 163.1, 35,955
+   * - ``release_1`` (cluster)
+     - cluster
+     - ``edb6814``
+     - clean clone to GDS, whole sign-off and release bars
+     - 0 (+60.2)
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 307.2 x 340.2, 33,093 own
