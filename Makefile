@@ -41,6 +41,15 @@ $(LIB)/corners.key: $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS) FORCE
 
 corner-libs: $(LIB)/corners.key
 
+# Copies of the sequential libraries whose clock gates time their clock arc without the
+# kit's condition on ENA and SE, which passes no edge once scan_en is held in shift
+# (scripts/icg_arcs.py). Only the own timing sessions and the package's shift and capture
+# views link them; the layout flow keeps the kit's files.
+$(LIB)/icg/%.lib: $(LIB)/%.lib scripts/icg_arcs.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/icg_arcs.py $< $@ > /dev/null
+icg_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(LIB)/icg/$(notdir $(lib)),$(lib)))
+
 # LEVELS
 synth-%: libs
 	$(call LEVEL_MAKE,$*) synth
@@ -337,6 +346,9 @@ sta_design = CHECK_NAME="$(1)" CHECK_LIBS="$(3)" CHECK_NETLISTS="$(NETLISTS)" CH
 LIBS_ss := $(CELL_LIBS) $(MACRO_LIBS)
 LIBS_ff := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 LIBS_tt := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+ICG_LIBS_ss := $(call icg_libs,$(LIBS_ss))
+ICG_LIBS_ff := $(call icg_libs,$(LIBS_ff))
+ICG_LIBS_tt := $(call icg_libs,$(LIBS_tt))
 
 # POWER
 # Standard-cell power of the cluster in each workload window, at the typical corner, from
@@ -377,9 +389,9 @@ doc/images/ir_map.png: scripts/ir_map.py
 # for each corner and mode.
 TIMING_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift capture,$(CHECKS)/timing/$(corner)_$(mode).txt))
 
-$(CHECKS)/timing/%.txt: FORCE $(ESTIMATED_SPEF) | $(LIBS_ss) $(LIBS_ff)
+$(CHECKS)/timing/%.txt: FORCE $(ESTIMATED_SPEF) | $(ICG_LIBS_ss) $(ICG_LIBS_ff)
 	mkdir -p $(@D)
-	$(call sta_design,flat timing,$(firstword $(subst _, ,$*)),$(LIBS_$(firstword $(subst _, ,$*))),$(lastword \
+	$(call sta_design,flat timing,$(firstword $(subst _, ,$*)),$(ICG_LIBS_$(firstword $(subst _, ,$*))),$(lastword \
 	    $(subst _, ,$*)),$(TIMING_CLOCKS)) CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_OUT=$@ \
 	    CHECK_UNIT_SRAMS="fakeram_256x64 fakeregfile_64x64" \
 	    $(STA_RUN) scripts/flat_timing.tcl > $(@:.txt=.log) 2>&1 || (grep -h FAIL $(@:.txt=.log); rm -f $@; exit 1)
@@ -416,7 +428,11 @@ case_design = CHECK_LIBS="$(LIBS_ss)" CHECK_NETLISTS="$(addprefix tests/cases/hi
     CHECK_TOP=hier_top CHECK_SPEF=tests/cases/hierarchy_bad/hier_top.spef CHECK_SDC=tests/cases/hierarchy_bad/clock.sdc \
     CHECK_BLOCK_SPEF=hier_block=tests/cases/hierarchy_bad/$(1) SIGNOFF_MODE=func CHECK_CLOCKS=propagated
 
-check-cases: | $(LIBS_ss)
+shift_case = CHECK_LIBS="$(1)" CHECK_NETLISTS=tests/cases/shift_bad/gated.v CHECK_TOP=gated \
+    CHECK_SPEF=tests/cases/shift_bad/gated.spef CHECK_BLOCK_SPEF= CHECK_SDC=tests/cases/shift_bad/shift.sdc \
+    SIGNOFF_MODE=shift CHECK_CLOCKS=propagated CHECK_CORNER=ss CHECK_UNIT_SRAMS=
+
+check-cases: | $(LIBS_ss) $(ICG_LIBS_ss)
 	mkdir -p $(CASES)
 	@$(call expect_failure,$(PYTHON) scripts/scan_shift.py bench --netlist tests/cases/scan_bad/scan_bad.v \
 	    --top scan_bad --out $(CASES)/scan && $(PYTHON) scripts/sim_files.py --out $(CASES)/scan/files.f \
@@ -440,6 +456,11 @@ check-cases: | $(LIBS_ss)
 	@$(call expect_failure,$(call case_design,hier_block.spef) CHECK_NAME="flat timing (bad case)" CHECK_CORNER=ss \
 	    CHECK_UNIT_SRAMS= CHECK_OUT=$(CASES)/timing.txt $(STA_RUN) scripts/flat_timing.tcl \
 	    && $(PYTHON) scripts/flat_timing_summary.py --label "bad case" $(CASES)/timing.txt,flat_timing)
+	@$(call expect_failure,$(call shift_case,$(LIBS_ss)) CHECK_NAME="flat timing in shift (bad case)" \
+	    CHECK_OUT=$(CASES)/shift.txt $(STA_RUN) scripts/flat_timing.tcl,flat_timing_shift)
+	@$(call shift_case,$(ICG_LIBS_ss)) CHECK_NAME="flat timing in shift (clock-gate copies)" \
+	    CHECK_OUT=$(CASES)/shift_icg.txt $(STA_RUN) scripts/flat_timing.tcl > $(CASES)/flat_timing_shift_icg.log 2>&1 \
+	    || { echo "flat timing in shift failed on the clock-gate copies"; exit 1; }
 	@$(call expect_failure,$(call case_design,hier_block.spef) CHECK_NAME="clock skew (bad case)" CHECK_CLOCK=clk \
 	    CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew)
 	@$(call expect_failure,$(call case_design,missing.spef) CHECK_NAME="clock skew (bad case without parasitics)" \

@@ -16,12 +16,25 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
 }
 
 # SHIFT
-# With scan_en held at 1 a clock gate passes no edge in this timer, so the registers behind
-# the gates, nearly all of them, went untimed in shift. Shift is timed with scan_en free:
-# every register is then clocked, and the functional paths that this adds are timed at the
-# shift period, which only adds hold checks that func also makes.
+# Shift is timed as the levels' sign-off times it, with scan_en held at 1 by the
+# constraints. The kit's clock gates give their clock arc a condition on ENA and SE that
+# passes no edge in this timer once SE is a constant, so the sessions link copies of the
+# sequential libraries without that condition (scripts/icg_arcs.py). A scan input without
+# a hold check in shift fails the check.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    set scan_inputs [get_pins -hierarchical -filter "direction==input" */SI]
+    set untimed 0
+    foreach pin $scan_inputs {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            incr untimed
+        }
+    }
+    puts "shift: [llength $scan_inputs] scan inputs, $untimed without a hold check"
+    if {[llength $scan_inputs] == 0 || $untimed > 0} {
+        puts "FAIL $::env(CHECK_NAME): $untimed of [llength $scan_inputs] scan inputs untimed in shift"
+        exit 1
+    }
 }
 
 # TIMING
