@@ -236,10 +236,16 @@ ESTIMATED_SPEF := $(if $(filter placed,$(STAGE)),$(CHECKS)/vector_unit.spef $(CH
 .SECONDARY: $(ESTIMATED_SPEF) $(foreach workload,$(WORKLOADS),$(RTL_ACTIVITY)/$(workload).window \
     $(RTL_ACTIVITY)/$(workload).saif $(CHECKS)/activity/$(workload).saif $(CHECKS)/power/$(workload).saif)
 
+# The checks run side by side, THREADS sessions at a time on one thread each, the longest
+# first. The summary keeps the order of OWN_CHECKS.
+CHECK_ORDER := power flat-timing clock-skew-vector_cluster $(filter-out power flat-timing \
+    clock-skew-vector_cluster,$(OWN_CHECKS))
+
 checks:
 	rm -rf $(RESULTS)
 	mkdir -p $(RESULTS)
-	$(MAKE) --no-print-directory -k $(addprefix check-,$(OWN_CHECKS)) || true
+	$(MAKE) --no-print-directory -k -j $(THREADS) --output-sync=target THREADS=1 $(addprefix check-,$(CHECK_ORDER)) \
+	    || true
 	$(PYTHON) scripts/check_summary.py --results $(RESULTS) --stage "$(STAGE_LABEL)" $(addprefix check-,$(OWN_CHECKS))
 
 $(RESULTS):
@@ -352,8 +358,7 @@ ICG_LIBS_tt := $(call icg_libs,$(LIBS_tt))
 
 # POWER
 # Standard-cell power of the cluster in each workload window, at the typical corner, from
-# the netlists' activity moved onto the cells' pins. Each session runs on one thread, so
-# the three can run side by side (make -j 3).
+# the netlists' activity moved onto the cells' pins.
 $(CHECKS)/power/%.saif: $(CHECKS)/activity/%.saif
 	mkdir -p $(@D)
 	$(PYTHON) scripts/saif_pins.py --saif $< --scope $(subst .,/,$(WORKLOAD_SCOPE)) \
