@@ -55,24 +55,41 @@ to their top bits.
 
    * - Mutant
      - Place
-     - Why no port shows it
-   * - 8, 15
-     - terms of the root clock gate's enable
-     - they only add or keep clock edges while nothing can change state; the specification makes the gate visible in power alone
+     - What the mutant check's proofs show
+     - Argument, not proved
+   * - 8
+     - the root clock gate's busy term
+     - proved equivalent in 5.7 s in a run of ``f9424d1`` beside one four-thread layout job, and replaced by 30; beside heavier jobs the proof stops at its frame limit ("No output failed in 6 frames", release 1.0) and the mutant survives
+     - adds clock edges only while nothing can change state
+   * - 15
+     - the root clock gate's reset term
+     - the equivalence proof finds a difference in frame 2; the set-aside analysis, which would set aside a mutant whose only change is at a RAM's pins while idle, runs under a CPU limit of 14 s and its log ends empty
+     - keeps clock edges only while nothing can change state
+   * - 30 (drawn when 8 is replaced)
+     - lane 1's result-gate enable
+     - a difference within two frames; the set-aside analysis ends empty under the same limit
+     - none made
    * - 20, 22
      - second write-back slot of lanes 1 and 0
+     - the proof runs under a CPU limit of 20 s and its log ends empty or at its frame limit, undecided
      - every operand fetch leaves each bank a free cycle before the next, which lane 0 wins among writes, and forced DMA takes one cycle in 17, so these slots never fill
    * - 29
      - third-row term of lane 1
+     - undecided, as for 20 and 22
      - ruled out by the limit of two row groups per lane
    * - 27
      - lane 2's all-rows-written flag
+     - undecided, as for 20 and 22
      - lane 2 is never strictly the last lane to write: a lower lane that holds it on one bank holds lane 3 as long
 
-A copy of the bench that read the lanes' internal signals, kept outside the
-repository, saw the second write-back slot fill only in lane 3 over about
-9,000 random and directed operations. The reachability of the slots rests on
-that probe and on the argument above, not on a proof.
+No survivor is decided by a proof. The count was 24 of 30 with 8 surviving
+and with 30 in its place, so which six survive depends on the machine's load
+during the run. A run of the mutant check alone with ``patience = 8`` added to
+the unit's configuration (not committed) kept the limits at 20 s and 14 s,
+and caught the same 24 of 30 with 8 surviving at its frame limit. A copy of the bench that read the lanes' internal signals, kept
+outside the repository, saw the second write-back slot fill only in lane 3
+over about 9,000 random and directed operations. The reachability of the
+slots rests on that probe and on the arguments above, not on a proof.
 
 Not run here: gate-level simulation of the new bench on the netlists, and the
 unit's power and IR, which now take the activity of this bench's
