@@ -176,14 +176,15 @@ signoff: final-vector_unit final-vector_cluster
 # DRC COVERAGE
 # Sign-off's DRC checks a sample of each die's windows. Further draws on the same layouts,
 # each in its own folder, are counted together with the run of 'make signoff'.
-DRC_SEEDS ?= 2 3 4 5
+DRC_SEEDS_vector_unit ?= 2 3 4 5
+DRC_SEEDS_vector_cluster ?= 2 3 4 5 6 7 8
 DRC_CORES ?= 4
-DRC_RUNS = $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(1)_drc_$(seed))
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS_$(1)),$(BUILD)/signoff/$(1)_drc_$(seed))
 
 drc-coverage: drc-coverage-vector_unit drc-coverage-vector_cluster
 
 drc-coverage-%:
-	for seed in $(DRC_SEEDS); do \
+	for seed in $(DRC_SEEDS_$*); do \
 	    signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_CORES) --out $(BUILD)/signoff/$*_drc_$$seed \
 	        > /dev/null || exit 1; \
 	done
