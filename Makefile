@@ -499,7 +499,7 @@ handoff: final-vector_cluster
 
 # Copies of the routed levels' files
 handoff_sources = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef $(BUILD)/$(1)/views/$(1)_$(corner).lib)
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
 
 define handoff_copy
 $(HANDOFF)/$(1)/$(notdir $(2)): $(2)
@@ -509,20 +509,52 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach source,$(call handoff_sources,$(level)),\
     $(eval $(call handoff_copy,$(level),$(source)))))
 
+# TIMING MODELS
+# In func the package takes the flow's views, with the mode added to the file and library
+# names. Shift and capture each get a session of their own, written as the flow writes its
+# views: one corner loaded, the level's constraints in that mode without the driving cells,
+# and the tree propagated, on the final DEF and that corner's parasitics. The cluster links
+# the unit's model of the same mode and corner. Each session runs on one thread, so that
+# THREADS of them run side by side.
+HANDOFF_TEST_MODES := shift capture
+handoff_lefs_vector_unit := $(ESTIMATE_LEFS) $(estimate_lefs_vector_unit)
+handoff_lefs_vector_cluster := $(ESTIMATE_LEFS) $(estimate_lefs_vector_cluster)
+handoff_unit_model = $(if $(filter vector_cluster,$(1)),$(HANDOFF)/vector_unit/vector_unit_$(2)_$(3).lib)
+
+define handoff_func_model
+$(HANDOFF)/$(1)/$(1)_func_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).lib
+	mkdir -p $$(@D)
+	sed '2s/^library ($(1)_$(2)) {$$$$/library ($(1)_func_$(2)) {/' $$< > $$@
+	grep -q '^library ($(1)_func_$(2)) {$$$$' $$@ || (echo "FAIL $$@: no library $(1)_$(2) in $$<"; rm -f $$@; exit 1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_func_model,$(level),$(corner)))))
+
+define handoff_model
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef constraints/$(1).sdc \
+    scripts/write_mode_model.tcl scripts/scan_hold.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
+	mkdir -p $$(@D) $(HANDOFF_WORK)/models
+	CHECK_NAME="timing model $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
+	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
+	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
+	MODEL_LIBRARY=$(1)_$(2)_$(3) MODEL_CELL=$(1) CHECK_OUT=$$@ \
+	    $(OPENROAD_SINGLE_RUN) scripts/write_mode_model.tcl > $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log 2>&1 \
+	    || (grep -h FAIL $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; tail -5 $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; \
+	    rm -f $$@; exit 1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
+
 # CONSTRAINTS OF EACH MODE AND CORNER
 # Each written from a session of its own, as sign-off reads the routed level: the final DEF
 # on the abstracts, one corner's libraries and parasitics, the level's constraints in that
-# mode and the tree propagated. Each session runs on one thread, so that THREADS of them
-# run side by side.
-handoff_lefs_vector_unit := $(ESTIMATE_LEFS) $(estimate_lefs_vector_unit)
-handoff_lefs_vector_cluster := $(ESTIMATE_LEFS) $(estimate_lefs_vector_cluster)
-handoff_libs = $(LIBS_$(2)) $(if $(filter vector_cluster,$(1)),$(BUILD)/vector_unit/views/vector_unit_$(2).lib)
-
+# mode and the tree propagated. The cluster links the unit's model of the same mode.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
-    constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl | $(call handoff_libs,$(1),$(3))
+    constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl $(call handoff_unit_model,$(1),$(2),$(3)) \
+    | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
-	CHECK_NAME="constraints $(1) $(2) $(3)" CHECK_LIBS="$(call handoff_libs,$(1),$(3))" \
+	CHECK_NAME="constraints $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
 	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
 	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC="constraints/$(1).drive.sdc constraints/$(1).sdc" \
 	SIGNOFF_MODE=$(2) CHECK_OUT=$$@ CHECK_FIGURES=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).figures \
@@ -534,7 +566,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,\
     $(notdir $(call handoff_sources,$(level)))) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 # MANIFEST
 # Every file with its checksum, the session that made it and what it leaves out. It is
@@ -565,11 +597,12 @@ check-handoff-pins-vector_unit check-handoff-pins-vector_cluster: check-handoff-
 	    --lyt $(LAYER_MAP) --label $* | tee $(HANDOFF_RESULTS)/$@.txt
 
 # MODEL AGAINST FLAT TIMING
-# The cluster's netlist with the unit's timing model in each unit, against the cluster and
-# unit netlists with both levels' parasitics, each mode and corner on the package's own
-# constraints of the cluster.
-handoff_timing_libs = $(LIBS_$(1)) $(if $(filter model,$(2)),$(HANDOFF)/vector_unit/vector_unit_$(1).lib)
-handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1))" \
+# The cluster's netlist with the unit's timing model of the mode in each unit, against the
+# cluster and unit netlists with both levels' parasitics, each mode and corner on the
+# package's own constraints of the cluster. Both sides link the clock-gate copies of the
+# sequential libraries, as the models were written on them.
+handoff_timing_libs = $(ICG_LIBS_$(1)) $(if $(filter model,$(2)),$(HANDOFF)/vector_unit/vector_unit_$(3)_$(1).lib)
+handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1),$(3))" \
     CHECK_NETLISTS="$(if $(filter flat,$(1)),$(HANDOFF)/vector_unit/vector_unit.v) $(HANDOFF)/vector_cluster/vector_cluster.v" \
     CHECK_TOP=vector_cluster CHECK_SPEF=$(HANDOFF)/vector_cluster/vector_cluster_$(2).spef \
     CHECK_BLOCK_SPEF="$(if $(filter flat,$(1)),vector_unit=$(HANDOFF)/vector_unit/vector_unit_$(2).spef)" \
@@ -579,7 +612,7 @@ handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1))" \
 
 define handoff_timing
 $(HANDOFF_WORK)/timing/$(1)_$(2)_$(3).txt: $(HANDOFF_FILES) scripts/model_timing.tcl scripts/load_design.tcl \
-    | $(LIBS_$(3))
+    scripts/scan_hold.tcl | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D)
 	$(call handoff_timing_design,$(1),$(3),$(2)) CHECK_NAME="$(1) timing" CHECK_OUT=$$@ \
 	    $(STA_SINGLE_RUN) scripts/model_timing.tcl > $$(@:.txt=.log) 2>&1 || (grep -h FAIL $$(@:.txt=.log); rm -f $$@; exit 1)

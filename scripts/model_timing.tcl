@@ -15,10 +15,11 @@ set constraints_setup [sta::worst_slack -max]
 set constraints_hold [sta::worst_slack -min]
 
 # SHIFT
-# As in flat timing: with scan_en held at 1 a clock gate passes no edge in this timer, so
-# the endpoints are timed in shift with scan_en free, on both sides of the comparison.
+# As in flat timing, shift is timed with scan_en held at 1 on both sides, on copies of the
+# sequential libraries whose clock gates pass the edge with their test enable held.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    source [file join [file dirname [info script]] scan_hold.tcl]
+    require_scan_hold_checks $::check_name
 }
 
 # ENDPOINTS

@@ -9,12 +9,14 @@ def read_figures(path):
     figures = {}
     endpoints = {}
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             words = line.split()
-            if words and words[0] == "endpoint":
+            if len(words) == 4 and words[0] == "endpoint":
                 endpoints[words[1]] = tuple(math.inf if word == "INF" else float(word) for word in words[2:4])
-            elif len(words) == 2:
+            elif len(words) == 2 and words[0] != "endpoint":
                 figures[words[0]] = words[1]
+            else:
+                raise ValueError(f"line {number} not understood: {line.strip()[:80]!r}")
     return figures, endpoints
 
 
@@ -66,6 +68,8 @@ def main():
                 raise ValueError(f"{flat_path} is not {mode} at {corner}")
             if written_figures["mode"] != mode:
                 raise ValueError(f"{written_path} is not {mode}")
+            if not model_endpoints or not flat_endpoints:
+                raise ValueError("no endpoints")
         except (OSError, ValueError, KeyError, IndexError) as error:
             faults.append(f"{model_path}: no figures ({error})")
             continue
