@@ -634,8 +634,9 @@ check-handoff-timing:
 # BAD INPUTS OF THE PACKAGE CHECKS
 # A LEF whose pins are swapped, moved, lengthened and on the wrong layer, against the GDS
 # of its own small DEF. A timing model of the bad hierarchy's block whose arcs are far
-# faster than the block's netlist.
-check-handoff-cases: | $(LIBS_ss)
+# faster than the block's netlist, a model session's file cut off inside a line, and shift
+# timed through a clock gate of the kit's own library.
+check-handoff-cases: | $(LIBS_ss) $(ICG_LIBS_ss)
 	mkdir -p $(CASES)
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/def_to_gds.py --def tests/cases/lef_pins_bad/block.def \
 	    --lyt $(LAYER_MAP) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(CASES)/pin_block.gds \
@@ -651,6 +652,15 @@ check-handoff-cases: | $(LIBS_ss)
 	    && $(PYTHON) scripts/model_timing_compare.py --label "bad case" --tolerance $(HANDOFF_TOLERANCE) \
 	    --pair $(CASES)/model_timing_model.txt $(CASES)/model_timing_flat.txt \
 	    tests/cases/model_timing_bad/written.figures,model_timing)
+	@$(call expect_failure,$(PYTHON) scripts/model_timing_compare.py --label "bad case cut off" \
+	    --tolerance $(HANDOFF_TOLERANCE) --pair tests/cases/model_timing_bad/cut.txt \
+	    tests/cases/model_timing_bad/cut.txt tests/cases/model_timing_bad/written.figures,model_timing_cut)
+	@$(call expect_failure,$(call shift_case,$(LIBS_ss)) CHECK_NAME="model timing in shift (bad case)" \
+	    CHECK_OUT=$(CASES)/model_timing_shift.txt $(STA_RUN) scripts/model_timing.tcl,model_timing_shift)
+	@$(call shift_case,$(ICG_LIBS_ss)) CHECK_NAME="model timing in shift (clock-gate copies)" \
+	    CHECK_OUT=$(CASES)/model_timing_shift_icg.txt $(STA_RUN) scripts/model_timing.tcl \
+	    > $(CASES)/model_timing_shift_icg.log 2>&1 \
+	    || { echo "model timing in shift failed on the clock-gate copies"; exit 1; }
 	@echo "every package check failed on its bad input"
 
 versions:

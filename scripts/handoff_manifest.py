@@ -25,14 +25,22 @@ LEFT_OUT = {
             "same values. The cluster's file stops at the units' pins and the SRAMs' pins.",
     "lef": "Every layer that the level uses is an obstruction over the whole outline, so nothing routes over it. "
            "No antenna data on the pins. SYMMETRY X Y, since the level is placed mirrored.",
-    "lib": "Written in func mode (scan_en and test_mode held at 0), from constraints without driving cells, one "
-           "corner a session. Exceptions with -through or -to are left out of the model. The SRAM views that it "
-           "rests on are typical only and carry a 10% derate, so timing through an SRAM is an estimate.",
+    "lib func": "The flow's timing view of the level at this corner, with the mode added to its file and library "
+                "names and nothing else changed. Written in func mode (scan_en and test_mode held at 0), from "
+                "constraints without driving cells, one corner a session. Exceptions with -through or -to are left "
+                "out of the model. The SRAM views that it rests on are typical only and carry a 10% derate, so "
+                "timing through an SRAM is an estimate.",
+    "lib test": "Written by the package in this mode (test_mode at 1, scan_en at 1 in shift and 0 in capture) on the "
+                "routed level and this corner's parasitics, from constraints without driving cells, one corner a "
+                "session. The kit's clock gates are read from copies whose clock arc has no condition on ENA and SE. "
+                "Exceptions with -through or -to are left out of the model. The SRAM views that it rests on are "
+                "typical only and carry a 10% derate, so timing through an SRAM is an estimate.",
     "sdc": "The level's constraints as read in that mode and corner on the routed layout with the clock tree "
            "propagated. Port delays count from the reference pin, the register nearest the mean clock arrival.",
 }
 
-STEP_OF = {"gds": "GDS stream", "v": "final", "lef": "views at ss", "spef": "views", "lib": "views", "sdc": "constraints"}
+STEP_OF = {"gds": "GDS stream", "v": "final", "lef": "views at ss", "spef": "views", "lib func": "views, renamed",
+           "lib test": "timing model", "sdc": "constraints"}
 
 
 def sha256(path):
@@ -48,26 +56,47 @@ def git(*words):
 
 
 def run_of(path, level, build, work):
-    """The kind of file, its level's log of the session that made it and the key of that stage."""
+    """The kind of file, its mode, the flow's file it copies, the log of the session that made it and the key
+    of that stage."""
     name = path.name
     final = build / level / "final"
     views = build / level / "views"
     logs = build / level / "logs"
     if name == f"{level}.gds":
-        return "gds", final / name, logs / "gds.log", build / level / "final.key"
+        return "gds", "-", final / name, logs / "gds.log", build / level / "final.key"
     if name == f"{level}.v":
-        return "v", final / name, logs / "final.log", build / level / "final.key"
+        return "v", "-", final / name, logs / "final.log", build / level / "final.key"
     if name == f"{level}.lef":
-        return "lef", views / name, logs / "views_ss.log", build / level / "views.key"
-    match = re.fullmatch(rf"{level}_(ss|ff|tt)\.(spef|lib)", name)
+        return "lef", "-", views / name, logs / "views_ss.log", build / level / "views.key"
+    match = re.fullmatch(rf"{level}_(ss|ff|tt)\.spef", name)
     if match:
-        corner, kind = match.groups()
-        source = (final if kind == "spef" else views) / name
-        return kind, source, logs / f"views_{corner}.log", build / level / "views.key"
+        corner = match.group(1)
+        return "spef", "-", final / name, logs / f"views_{corner}.log", build / level / "views.key"
+    match = re.fullmatch(rf"{level}_func_(ss|ff|tt)\.lib", name)
+    if match:
+        corner = match.group(1)
+        return "lib func", "func", views / f"{level}_{corner}.lib", logs / f"views_{corner}.log", \
+            build / level / "views.key"
+    match = re.fullmatch(rf"{level}_(shift|capture)_(ss|ff|tt)\.lib", name)
+    if match:
+        return "lib test", match.group(1), None, work / "models" / f"{path.stem}.log", None
     match = re.fullmatch(rf"{level}_(func|shift|capture)_(ss|ff|tt)\.sdc", name)
     if match:
-        return "sdc", None, work / "sdc" / f"{path.stem}.log", None
-    return None, None, None, None
+        return "sdc", match.group(1), None, work / "sdc" / f"{path.stem}.log", None
+    return None, None, None, None, None
+
+
+def same_file(path, source):
+    """True if the package's file is the flow's. A func model may differ in its library name alone, which
+    carries the mode as its file name does."""
+    if not source.is_file():
+        return False
+    if not path.name.endswith(".lib") or path.name == source.name:
+        return sha256(source) == sha256(path)
+    text = source.read_bytes()
+    old = f"library ({source.stem}) {{".encode()
+    new = f"library ({path.stem}) {{".encode()
+    return text.count(old) == 1 and text.replace(old, new) == path.read_bytes()
 
 
 def main():
@@ -92,11 +121,11 @@ def main():
     rows = []
     for level in args.levels:
         for path in sorted((args.package / level).iterdir()):
-            kind, source, log, key = run_of(path, level, args.build, args.work)
+            kind, mode, source, log, key = run_of(path, level, args.build, args.work)
             if kind is None:
                 faults.append(f"{path} is no file of the package")
                 continue
-            if source is not None and (not source.is_file() or sha256(source) != sha256(path)):
+            if source is not None and not same_file(path, source):
                 faults.append(f"{path} differs from {source}")
             if not log.is_file():
                 faults.append(f"{path}: no log {log}")
@@ -104,7 +133,7 @@ def main():
             made = datetime.datetime.fromtimestamp(log.stat().st_mtime, datetime.timezone.utc)
             stage_key = key.read_text().strip()[:16] if key is not None and key.is_file() else "-"
             notes = LEFT_OUT[kind]
-            rows.append((path.relative_to(args.package), path.stat().st_size, sha256(path),
+            rows.append((path.relative_to(args.package), mode, path.stat().st_size, sha256(path),
                          STEP_OF[kind], log, made.strftime("%Y-%m-%d %H:%M:%S UTC"), stage_key,
                          notes[level] if isinstance(notes, dict) else notes))
 
@@ -135,7 +164,7 @@ def main():
         stream.write(f"written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S UTC')}\n")
         for line in placements:
             stream.write(f"{line}\n")
-        stream.write("\nfile\tbytes\tsha256\tstep\tlog\tmade\tstage key\tleaves out\n")
+        stream.write("\nfile\tmode\tbytes\tsha256\tstep\tlog\tmade\tstage key\tleaves out\n")
         for row in rows:
             stream.write("\t".join(str(value) for value in row) + "\n")
     print(f"PASS hand-off manifest: {len(rows)} files, commit {commit[:12]}"
