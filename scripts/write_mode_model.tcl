@@ -38,6 +38,30 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
 
 # TIMING MODEL
 write_timing_model -library_name $::env(MODEL_LIBRARY) -cell_name $::env(MODEL_CELL) $::env(CHECK_OUT)
+
+# SUPPLY PINS
+# The writer gives the supply pins as signal inputs. They become supply pins with their
+# voltages, as in the flow's views, so that a chip's tools do not find them unconnected.
+set stream [open $::env(CHECK_OUT)]
+set text [read $stream]
+close $stream
+if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    puts "FAIL $::env(CHECK_NAME): no nominal voltage in $::env(CHECK_OUT)"
+    exit 1
+}
+foreach {net type} {VDD primary_power VSS primary_ground} {
+    set group "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
+    if {[regsub "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $text $group text] != 1} {
+        puts "FAIL $::env(CHECK_NAME): no supply pin $net in $::env(CHECK_OUT)"
+        exit 1
+    }
+}
+regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map(\"VDD\", $voltage);\n  voltage_map(\"VSS\", 0.00);" text
+set stream [open $::env(CHECK_OUT) w]
+puts -nonewline $stream $text
+close $stream
+
+# FIGURES
 report_clock_latency
 puts [format "%s: setup worst %.1f ps, hold worst %.1f ps" $::env(CHECK_NAME) [sta::worst_slack -max] \
     [sta::worst_slack -min]]
