@@ -87,11 +87,13 @@ def main():
         timed = [sum(1 for slacks in endpoints.values() if not all(math.isinf(slack) for slack in slacks))
                  for endpoints in (model_endpoints, flat_endpoints)]
         row = [mode, corner, f"{timed[0]}/{timed[1]}"]
+        counts = []
         for kind in ("setup", "hold"):
             # Flat timing also times the unit's own registers, which the model hides and the
             # unit's own sign-off judges, so the worst slacks are compared on common endpoints.
             flat_worst = float(flat_figures[f"{kind}_worst_ps"])
             (endpoint_difference, endpoint), count = worst_difference(model_endpoints, flat_endpoints, kind)
+            counts.append(count)
             common = worst_common(model_endpoints, flat_endpoints, kind)
             if common is None:
                 row += ["-", f"{flat_worst:.1f}", "-", "-", "-"]
@@ -107,11 +109,13 @@ def main():
             elif abs(endpoint_difference) > args.tolerance:
                 faults.append(f"{kind} slack of {endpoint} in {mode} at {corner}: {endpoint_difference:+.1f} ps "
                               f"on the model against flat ({count} common endpoints)")
+        row.append(f"{counts[0]}/{counts[1]}")
         rows.append(row)
 
     # TABLE
     header = ["mode", "corner", "timed model/flat", "setup model", "setup flat", "flat all", "difference",
-              "worst endpoint", "hold model", "hold flat", "flat all", "difference", "worst endpoint"]
+              "worst endpoint", "hold model", "hold flat", "flat all", "difference", "worst endpoint",
+              "common setup/hold"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
         if rows else [len(title) for title in header]
     print("  " + "  ".join(title.rjust(width) for title, width in zip(header, widths)))
