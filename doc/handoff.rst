@@ -15,7 +15,9 @@ Building the package
 yet, fills ``build/handoff`` and then checks the package from its own files.
 On three threads the first package took 14 minutes after the levels were
 routed, and its checks 18 minutes. The constraints sessions and the timing sessions
-each run on one thread, three side by side.
+each run on one thread, three side by side. The package now also writes the
+models of the test modes, and on four threads all its sessions took 16
+minutes (Results).
 
 The package is meant to leave the project only from committed sources. The
 manifest step therefore fails when tracked files differ from the commit.
@@ -41,13 +43,13 @@ Each level has a folder of its own, ``build/handoff/LEVEL``, and
      - parasitics extracted from the final layout, for ``ss``, ``ff`` and ``tt``
    * - ``LEVEL.lef``
      - abstract
-   * - ``LEVEL_CORNER.lib``
-     - timing model for ``ss``, ``ff`` and ``tt``
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing model of ``func``, ``shift`` and ``capture`` for ``ss``, ``ff`` and ``tt``; in ``func`` the layout flow's view, renamed
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of ``func``, ``shift`` and ``capture`` at each corner, as the routed level was timed
 
-The manifest gives the commit and, for each file, its size, its SHA-256, the
-step and the log of the session that made it, the time of that log, the key
+The manifest gives the commit and, for each file, its mode where it has one,
+its size, its SHA-256, the step and the log of the session that made it, the time of that log, the key
 of the layout stage that the file comes from and what the view leaves out. It
 also records where the cluster's GDS places the four unit copies, and the
 manifest step fails unless there are exactly four and the unit cell is not
@@ -73,6 +75,86 @@ the package check reads it on the cluster's netlist, and must find the same
 worst setup and hold slack as the session that wrote it. The figures are
 rounded to 0.1 ps, so they may differ by 0.05 ps at most.
 
+Timing models in the test modes
+-------------------------------
+
+The layout flow writes each level's timing model in ``func`` alone, and the
+chip times the stitched scan chains in ``shift`` and ``capture``. The package
+therefore writes both test modes itself, the way the flow writes its views.
+Each model comes from an OpenROAD session of its own on one thread, with one
+corner loaded. It reads the final DEF on the abstracts, that corner's
+libraries and parasitics, and ``constraints/LEVEL.sdc`` in the mode with the
+tree propagated, and then writes the model. The driving cells of
+``constraints/LEVEL.drive.sdc`` stay out, since the model writer would count
+them into every arc. The cluster's sessions link the unit's model of the same
+mode and corner from the package.
+
+The ``func`` models are the flow's views. The package copies them with the
+mode added to the file name and to the library name, and the manifest names
+them as the flow's views and fails if anything else differs.
+
+The kit's clock gates (``ICGx*``) give their arc from CLK to GCLK a ``when``
+condition on ENA and SE. With ``scan_en`` held at 1 in shift, OpenSTA passes no
+edge through that arc, and every register behind a gate goes unclocked.
+
+- Every session of the package that writes or compares timing links copies
+  of the sequential libraries whose open-gate arc has no condition
+  (``scripts/icg_arcs.py``), as the levels' sign-off does. ``scan_en`` stays
+  held at 1 in shift.
+- The copies are linked in ``func`` as well, so that all modes read the same
+  libraries. They do not change ``func``. The written ``func`` and ``capture``
+  constraints, their worst slacks and the ``func`` sessions of the package
+  check came out as in the release package, which was built on the kit's own
+  files.
+  The only change is the order of two derate lines in the unit's ``func``
+  and ``capture`` constraints at SS.
+- A session in shift fails when a scan input has no hold check. This holds
+  for the model writer and for both sides of the package check, as for flat
+  timing.
+
+In a trial session on the kit's own files, the unit's shift model at SS had
+clock arcs at 3 of its 301 clocked outputs. On the copies the models hold the
+arcs below. The supply pins, which the model writer gives as signal inputs,
+are turned into power and ground pins with the voltage of the corner, as in
+the flow's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Inputs with a setup check
+     - Outputs with a clock arc
+     - Outputs with a combinational arc
+   * - ``vector_unit``
+     - ``func``
+     - 661
+     - 301
+     - 0
+   * - ``vector_unit``
+     - ``shift``, ``capture``
+     - 661
+     - 301
+     - 0
+   * - ``vector_cluster``
+     - ``func``
+     - 388
+     - 562
+     - 7
+   * - ``vector_cluster``
+     - ``shift``, ``capture``
+     - 564
+     - 562
+     - 7
+
+The cluster's test modes also check its 176 scan inputs, which ``func`` holds
+at 0. The shift and capture models of a level are the same but for at most
+one value, the unit's clock tree latency or a hold check of the cluster at
+FF, which differs by less than 0.01 ps. Both modes run ``clk``
+at 10 ns with ``test_mode`` at 1, and the kit's scan flops keep setup and hold
+checks on D and on SI that do not depend on SE. Each mode therefore times both
+inputs of every scan flop, and ``scan_en`` changes no arc that reaches a port.
+
 What the views leave out
 ------------------------
 
@@ -90,10 +172,12 @@ What the views leave out
   M1 to M9 for the cluster, so nothing is routed over a cluster and its
   supply is reached on the M9 straps. The pins carry no antenna data. Both
   abstracts state ``SYMMETRY X Y``.
-- The timing models are written in ``func`` mode with ``scan_en`` and
-  ``test_mode`` at 0, and hold no shift or capture arcs. The model writer
-  leaves out exceptions with ``-through`` or ``-to``, and the cluster's
-  models warn that the scan inputs, held at 0 in ``func``, are tied.
+- The ``func`` models are written with ``scan_en`` and ``test_mode`` at 0,
+  and the cluster's warn that the scan inputs, held at 0 in ``func``, are
+  tied. The model writer leaves out exceptions with ``-through`` or ``-to``
+  in every mode.
+- The shift and capture models rest on the clock-gate copies of the kit's
+  sequential libraries, whose open-gate arc has no condition on ENA and SE.
 
 Package checks
 --------------
@@ -109,14 +193,15 @@ its bad input in ``tests/cases``.
      - What it compares
      - Fails when
    * - ``check-handoff-timing``
-     - the cluster's netlist on the unit's timing model against the cluster and unit netlists with both levels' parasitics, each mode and corner, on the package's cluster constraints
-     - a worst slack or an endpoint's slack differs by more than 10 ps, or the constraints do not reproduce their own slack
+     - the cluster's netlist on the unit's timing model of the same mode against the cluster and unit netlists with both levels' parasitics, each mode and corner, on the package's cluster constraints
+     - a worst slack or an endpoint's slack differs by more than 10 ps, the constraints do not reproduce their own slack, a scan input has no hold check in shift, a file is missing or holds a line the check cannot read, or a side times no endpoint
    * - ``check-handoff-pins-vector_unit``, ``check-handoff-pins-vector_cluster``
      - every pin shape of the LEF against the same level's GDS
      - a shape does not lie wholly on GDS shapes of its layer and net, a pin has no label of its name on such a shape, or a GDS pin is missing from the LEF
 
 Flat timing reads the units' own SRAM derate, which the model carries in its
-arcs. Both sessions read the same written constraints, so that their port
+arcs. Both sessions link the clock-gate copies of the sequential libraries and
+keep ``scan_en`` held at 1 in shift. Both sessions read the same written constraints, so that their port
 delays count from the same reference pin, and the difference is that of the
 model alone. Only endpoints that both sessions time are compared: the
 cluster's registers and outputs. The units' internal registers are timed by
@@ -126,7 +211,9 @@ The tolerance of 10 ps follows from what a timing model is. On the model a
 path differs from flat only in the part inside a unit, which the model gives
 as a table in input slew and load. The unit's clock-to-output arcs at the slow
 corner are 343 to 438 ps at the smallest slew and load, and an interpolation
-error of 2% on such an arc is 7 to 9 ps. The known faults of a written model
+error of 2% on such an arc is 7 to 9 ps. In the unit's shift and capture
+models, which OpenROAD writes as tables in load alone, the same arcs are 397
+to 474 ps at the smallest load, and 2% is 8 to 9 ps. The known faults of a written model
 are several times larger: driving cells of the constraints counted into every
 arc, or a fast view written with the slow corner loaded.
 
@@ -136,6 +223,168 @@ cell, where its pins are drawn.
 
 Results
 -------
+
+Test-mode models
+~~~~~~~~~~~~~~~~
+
+We built the package with the test-mode models at commit ``7aadbeb``, from
+the routed levels of the release run (``runs/release_1.rst``), whose DEF,
+parasitics and views the build folder still held. The run was ``make
+handoff-package`` and then ``make handoff-checks``, with
+``HANDOFF_ALLOW_CHANGES=1`` and with the package, its work folder, the
+library copies and the check cases in folders of their own. The package has
+48 files. Other runs shared the machine.
+
+- A first build at ``09575cb``, before the models' supply pins were
+  rewritten, ran all 30 sessions of the package, 12 models and 18
+  constraints files, in 16 minutes on four threads. Its checks took 15
+  minutes on four threads.
+- At ``7aadbeb`` the 12 models and the 9 constraints files of the cluster
+  that rest on them were written again in 10 minutes on four threads, and the
+  checks took 17 minutes on three. The comparison's inputs and results were
+  those of the first build, byte for byte.
+- Both pin checks pass as before, 967 pins with 1,027 shapes on the unit and
+  1,150 pins with 1,208 shapes on the cluster.
+- The written constraints reproduce the slack of their sessions in every mode
+  and corner.
+- In shift, all 9,115 scan inputs of the cluster on the model and all 45,855
+  of the flat cluster have a hold check.
+- The timing check fails in shift and in capture.
+
+Slack is in ps. The model and flat columns are the worst slack over the
+endpoints that both time, and the difference is model less flat at one
+endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Common endpoints, setup/hold
+     - Setup, model
+     - Setup, flat
+     - Largest setup difference at an endpoint
+     - Hold, model
+     - Hold, flat
+     - Largest hold difference at an endpoint
+   * - func
+     - ss
+     - 19,338/19,280
+     - 68.5
+     - 68.5
+     - -3.6
+     - 27.1
+     - 27.1
+     - +2.3
+   * - func
+     - ff
+     - 19,338/19,280
+     - 203.8
+     - 203.8
+     - -1.4
+     - 9.5
+     - 9.5
+     - -1.6
+   * - func
+     - tt
+     - 19,338/19,280
+     - 159.0
+     - 159.0
+     - -2.3
+     - 17.7
+     - 17.7
+     - +1.6
+   * - shift
+     - ss
+     - 19,372/19,372
+     - 3109.3
+     - 3109.3
+     - -33.6
+     - 25.6
+     - 25.6
+     - +49.2
+   * - shift
+     - ff
+     - 19,372/19,372
+     - 3511.3
+     - 3511.3
+     - -14.3
+     - 7.6
+     - 7.6
+     - +24.9
+   * - shift
+     - tt
+     - 19,372/19,372
+     - 3376.1
+     - 3376.1
+     - -21.0
+     - 16.6
+     - 16.6
+     - +32.8
+   * - capture
+     - ss
+     - 19,372/19,372
+     - 3109.3
+     - 3109.3
+     - -33.6
+     - 25.6
+     - 25.6
+     - +49.2
+   * - capture
+     - ff
+     - 19,372/19,372
+     - 3511.3
+     - 3511.3
+     - -14.3
+     - 7.6
+     - 7.6
+     - +24.9
+   * - capture
+     - tt
+     - 19,372/19,372
+     - 3376.1
+     - 3376.1
+     - -21.0
+     - 16.6
+     - 16.6
+     - +32.8
+
+In ``func`` the check gives the figures of the release package below, and
+its model and flat sessions wrote the same files, byte for byte, on the
+clock-gate copies as on the kit's own libraries. In shift and capture the
+worst slacks over common endpoints agree within 0.1 ps, and shift gives the
+figures of capture, as sign-off does. Flat timing with ``scan_en`` held times
+95,640 endpoints, where the release package's shift check with ``scan_en``
+free timed 141,900. The difference, 46,260, is exactly the scan enable pins
+of the flops and clock gates, which a constant ``scan_en`` leaves untimed.
+
+The differences beyond the tolerance all lie at endpoints that a unit's
+output reaches, and every other common endpoint agrees within 1 ps.
+
+- At SS, 1,164 endpoints differ by more than 10 ps in setup and 1,203 in hold.
+  They are the link registers that take the units' read data, status and
+  handshakes (1,024 of them read data) and 140 of the cluster's scan outputs.
+- The model's arrival is later than flat at every one of them. At SS that
+  gives 19 to 34 ps less setup slack and 12 to 49 ps more hold slack, so the
+  model is pessimistic in setup and optimistic in hold. Flat hold slack at
+  these endpoints is at least 73 ps at SS and 28 ps at FF, so none of them
+  fails.
+- The unit's clock to output arcs cause it. In a trial session on the unit in
+  shift at SS, the written arc from ``clk`` to ``dma_rd_data[78]`` was 53 ps
+  (fall) and 34 ps (rise) later than the path that the same session reported
+  to that port at the same load.
+- In that session the written model did not change when we removed the
+  derates, the clock uncertainty or the output delays, or when we set the
+  clock's input transition to 0. A trial in ``sta`` on the unit's netlist and
+  parasitics wrote the same arcs, so the offset lies in OpenSTA's model writer
+  and not in reading the DEF. The writer gives one table an arc in load
+  alone, which the chip uses for setup and for hold alike.
+- We have not found the cause inside the writer, and the models are not
+  corrected for it. The flow's ``func`` views, written by the router with two
+  arcs an output in input slew and load, agree with flat within 3.6 ps.
+
+Release package
+~~~~~~~~~~~~~~~
 
 The release package was built by ``make handoff THREADS=4`` in the clean clone
 of the release run (``runs/release_1.rst``), at commit ``b986d01``, from the
@@ -266,10 +515,9 @@ The model is within 3.6 ps of flat at every common endpoint, and within
 0.1 ps in worst slack over the common endpoints. Flat timing's own worst
 setup at SS (+34.8 ps) and worst hold at FF (+6.5 ps) lie inside a unit,
 where the model does not look and the unit's own sign-off judges them.
-Shift is timed with ``scan_en`` free on both sides: with ``scan_en`` at 1 the
-timer passes no clock edge through a clock gate whose test enable is held at
-1, and flat timing then timed 750 of about 95,000 endpoints. The written
-constraints are held to their slack before ``scan_en`` is freed.
+Shift was then timed with ``scan_en`` free on both sides, on the ``func``
+models of the units, since with ``scan_en`` at 1 the timer passed no clock
+edge through a clock gate of the kit's own libraries.
 
 Against sign-off
 ----------------
@@ -358,15 +606,29 @@ package's parasitics the mean clock arrival of each pair differs by 0.4 ps
 (``clk``) and 0.5 ps (``pclk``), so the port delays of the two files differ by
 less than 1 ps.
 
+With the clock-gate copies, the package's constraints sessions give shift
+the figures of capture at every corner, as sign-off does (Results, test-mode
+models). The gated registers were therefore what set the package's shift
+apart from its capture. The ``shift`` rows of this table predate the copies,
+and the difference to sign-off that ``capture`` shows as well is not
+explained.
+
 Open points
 -----------
 
-- With the ``shift`` constraints as written, OpenSTA times under 1% of the
-  endpoints, for the reason above. The package check frees ``scan_en`` to
-  compare the model in shift; a timer that passes the clock through a gate
-  whose test enable is held at 1 needs no such step.
-- The timing models hold ``func`` only. A chip that times its test modes on
-  them gets the ``func`` arcs of the units and of the cluster.
+- The shift and capture models fail the package's timing check. At the
+  endpoints that a unit's output reaches, the unit's model as OpenROAD writes
+  it is later than flat by up to 34 ps in setup and 49 ps in hold at SS, and
+  so optimistic in hold. Until the writer's fault is found, a chip that times
+  its test modes on these models should time the paths from the units'
+  outputs flat, or keep that much hold margin on them.
+- The model writer takes no derate, so the checks at the unit's inputs carry
+  none of the unit's own derates. No check compares them with flat, since
+  flat timing has no endpoint at a unit's input.
+- A chip that times shift with the kit's own clock-gate libraries leaves the
+  gated registers unclocked, as the package's sessions did before. It needs
+  copies like ours, or a timer that passes the edge with the test enable
+  held.
 - Sign-off extracts its own parasitics, and the package carries the flow's, so
   the package's constraints are exactly those of its own sessions and may name
   other reference pins than sign-off's (see above).
