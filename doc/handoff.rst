@@ -379,12 +379,12 @@ output reaches, and every other common endpoint agrees within 1 ps.
   parasitics wrote the same arcs, so the offset lies in OpenSTA's model writer
   and not in reading the DEF. The writer gives one table an arc in load
   alone, which the chip uses for setup and for hold alike.
-- In the same ``sta`` trial, without derates and at the port's load, the
-  path to ``dma_rd_data[78]`` reached the written arc only when ``clk`` was
-  given an input transition of 160 to 320 ps, where a unit's clock arrives
-  with about 9 ps. The writer thus seems to time the clock pin at a large
-  slew of its own, which ``set_input_transition`` does not change. We have
-  not confirmed this in the writer, and the models are not corrected for it. The flow's ``func`` views, written by the router with two
+- In ``sta`` trials without derates, at the port's load, the path to
+  ``dma_rd_data[78]`` reached the written arc only when ``clk`` was given an
+  input transition of 160 to 320 ps, where a unit's clock arrives with about
+  9 ps. With the level's derates the late path lies 6 to 12 ps under the
+  written arc. We have not found what the writer does, and the models are not
+  corrected for it. The flow's ``func`` views, written by the router with two
   arcs an output in input slew and load, agree with flat within 3.6 ps.
 
 Release package
