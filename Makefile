@@ -494,7 +494,7 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
     check-handoff-pins-vector_cluster check-handoff-timing
 
 handoff: final-vector_cluster
-	$(MAKE) --no-print-directory -j $(THREADS) handoff-package
+	$(MAKE) --no-print-directory -j $(THREADS) THREADS=1 handoff-package
 	$(MAKE) --no-print-directory handoff-checks
 
 # Copies of the routed levels' files
@@ -530,6 +530,9 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_func_model,$(level),$(corner)))))
 
+# The router writes the test-mode models, as it writes the flow's views. The timer's own
+# writer tabulates each clock arc against load alone, at one clock slew, and its arcs from
+# the unit's clock to its outputs came out 10 to 49 ps later than flat timing.
 define handoff_model
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef constraints/$(1).sdc \
     scripts/write_mode_model.tcl scripts/scan_hold.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
@@ -538,7 +541,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/f
 	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
 	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
 	MODEL_LIBRARY=$(1)_$(2)_$(3) MODEL_CELL=$(1) CHECK_OUT=$$@ \
-	    $(OPENROAD_SINGLE_RUN) scripts/write_mode_model.tcl > $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log 2>&1 \
+	    $(call layout,scripts/write_mode_model.tcl,$(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
 	    || (grep -h FAIL $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; tail -5 $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; \
 	    rm -f $$@; exit 1)
 endef

@@ -40,26 +40,16 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
 write_timing_model -library_name $::env(MODEL_LIBRARY) -cell_name $::env(MODEL_CELL) $::env(CHECK_OUT)
 
 # SUPPLY PINS
-# The writer gives the supply pins as signal inputs. They become supply pins with their
-# voltages, as in the flow's views, so that a chip's tools do not find them unconnected.
+# A chip's tools need the supply pins as pg_pin groups with their voltages.
 set stream [open $::env(CHECK_OUT)]
 set text [read $stream]
 close $stream
-if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-    puts "FAIL $::env(CHECK_NAME): no nominal voltage in $::env(CHECK_OUT)"
-    exit 1
-}
-foreach {net type} {VDD primary_power VSS primary_ground} {
-    set group "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
-    if {[regsub "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $text $group text] != 1} {
+foreach net {VDD VSS} {
+    if {![regexp "pg_pin\\(\"$net\"\\)" $text] || ![regexp "voltage_map\\(\"$net\"," $text]} {
         puts "FAIL $::env(CHECK_NAME): no supply pin $net in $::env(CHECK_OUT)"
         exit 1
     }
 }
-regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map(\"VDD\", $voltage);\n  voltage_map(\"VSS\", 0.00);" text
-set stream [open $::env(CHECK_OUT) w]
-puts -nonewline $stream $text
-close $stream
 
 # FIGURES
 report_clock_latency
