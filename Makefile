@@ -511,12 +511,12 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
     check-handoff-pins-vector_cluster check-handoff-timing
 
 handoff: final-vector_cluster
-	$(MAKE) --no-print-directory -j $(THREADS) handoff-package
+	$(MAKE) --no-print-directory -j $(THREADS) THREADS=1 handoff-package
 	$(MAKE) --no-print-directory handoff-checks
 
 # Copies of the routed levels' files
 handoff_sources = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef $(BUILD)/$(1)/views/$(1)_$(corner).lib)
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
 
 define handoff_copy
 $(HANDOFF)/$(1)/$(notdir $(2)): $(2)
@@ -526,20 +526,55 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach source,$(call handoff_sources,$(level)),\
     $(eval $(call handoff_copy,$(level),$(source)))))
 
+# TIMING MODELS
+# In func the package takes the flow's views, with the mode added to the file and library
+# names. Shift and capture each get a session of their own, written as the flow writes its
+# views: one corner loaded, the level's constraints in that mode without the driving cells,
+# and the tree propagated, on the final DEF and that corner's parasitics. The cluster links
+# the unit's model of the same mode and corner. Each session runs on one thread, so that
+# THREADS of them run side by side.
+HANDOFF_TEST_MODES := shift capture
+handoff_lefs_vector_unit := $(ESTIMATE_LEFS) $(estimate_lefs_vector_unit)
+handoff_lefs_vector_cluster := $(ESTIMATE_LEFS) $(estimate_lefs_vector_cluster)
+handoff_unit_model = $(if $(filter vector_cluster,$(1)),$(HANDOFF)/vector_unit/vector_unit_$(2)_$(3).lib)
+
+define handoff_func_model
+$(HANDOFF)/$(1)/$(1)_func_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).lib
+	mkdir -p $$(@D)
+	sed '2s/^library ($(1)_$(2)) {$$$$/library ($(1)_func_$(2)) {/' $$< > $$@
+	grep -q '^library ($(1)_func_$(2)) {$$$$' $$@ || (echo "FAIL $$@: no library $(1)_$(2) in $$<"; rm -f $$@; exit 1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_func_model,$(level),$(corner)))))
+
+# The router writes the test-mode models, as it writes the flow's views. The timer's own
+# writer tabulates each clock arc against load alone, at one clock slew, and its arcs from
+# the unit's clock to its outputs came out 10 to 49 ps later than flat timing.
+define handoff_model
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef constraints/$(1).sdc \
+    scripts/write_mode_model.tcl scripts/scan_hold.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
+	mkdir -p $$(@D) $(HANDOFF_WORK)/models
+	CHECK_NAME="timing model $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
+	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
+	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
+	MODEL_LIBRARY=$(1)_$(2)_$(3) MODEL_CELL=$(1) CHECK_OUT=$$@ \
+	    $(call layout,scripts/write_mode_model.tcl,$(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
+	    || (grep -h FAIL $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; tail -5 $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; \
+	    rm -f $$@; exit 1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
+
 # CONSTRAINTS OF EACH MODE AND CORNER
 # Each written from a session of its own, as sign-off reads the routed level: the final DEF
 # on the abstracts, one corner's libraries and parasitics, the level's constraints in that
-# mode and the tree propagated. Each session runs on one thread, so that THREADS of them
-# run side by side.
-handoff_lefs_vector_unit := $(ESTIMATE_LEFS) $(estimate_lefs_vector_unit)
-handoff_lefs_vector_cluster := $(ESTIMATE_LEFS) $(estimate_lefs_vector_cluster)
-handoff_libs = $(LIBS_$(2)) $(if $(filter vector_cluster,$(1)),$(BUILD)/vector_unit/views/vector_unit_$(2).lib)
-
+# mode and the tree propagated. The cluster links the unit's model of the same mode.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
-    constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl | $(call handoff_libs,$(1),$(3))
+    constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl $(call handoff_unit_model,$(1),$(2),$(3)) \
+    | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
-	CHECK_NAME="constraints $(1) $(2) $(3)" CHECK_LIBS="$(call handoff_libs,$(1),$(3))" \
+	CHECK_NAME="constraints $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
 	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
 	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC="constraints/$(1).drive.sdc constraints/$(1).sdc" \
 	SIGNOFF_MODE=$(2) CHECK_OUT=$$@ CHECK_FIGURES=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).figures \
@@ -551,7 +586,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,\
     $(notdir $(call handoff_sources,$(level)))) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 # MANIFEST
 # Every file with its checksum, the session that made it and what it leaves out. It is
@@ -582,11 +617,12 @@ check-handoff-pins-vector_unit check-handoff-pins-vector_cluster: check-handoff-
 	    --lyt $(LAYER_MAP) --label $* | tee $(HANDOFF_RESULTS)/$@.txt
 
 # MODEL AGAINST FLAT TIMING
-# The cluster's netlist with the unit's timing model in each unit, against the cluster and
-# unit netlists with both levels' parasitics, each mode and corner on the package's own
-# constraints of the cluster.
-handoff_timing_libs = $(LIBS_$(1)) $(if $(filter model,$(2)),$(HANDOFF)/vector_unit/vector_unit_$(1).lib)
-handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1))" \
+# The cluster's netlist with the unit's timing model of the mode in each unit, against the
+# cluster and unit netlists with both levels' parasitics, each mode and corner on the
+# package's own constraints of the cluster. Both sides link the clock-gate copies of the
+# sequential libraries, as the models were written on them.
+handoff_timing_libs = $(ICG_LIBS_$(1)) $(if $(filter model,$(2)),$(HANDOFF)/vector_unit/vector_unit_$(3)_$(1).lib)
+handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1),$(3))" \
     CHECK_NETLISTS="$(if $(filter flat,$(1)),$(HANDOFF)/vector_unit/vector_unit.v) $(HANDOFF)/vector_cluster/vector_cluster.v" \
     CHECK_TOP=vector_cluster CHECK_SPEF=$(HANDOFF)/vector_cluster/vector_cluster_$(2).spef \
     CHECK_BLOCK_SPEF="$(if $(filter flat,$(1)),vector_unit=$(HANDOFF)/vector_unit/vector_unit_$(2).spef)" \
@@ -596,7 +632,7 @@ handoff_timing_design = CHECK_LIBS="$(call handoff_timing_libs,$(2),$(1))" \
 
 define handoff_timing
 $(HANDOFF_WORK)/timing/$(1)_$(2)_$(3).txt: $(HANDOFF_FILES) scripts/model_timing.tcl scripts/load_design.tcl \
-    | $(LIBS_$(3))
+    scripts/scan_hold.tcl | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D)
 	$(call handoff_timing_design,$(1),$(3),$(2)) CHECK_NAME="$(1) timing" CHECK_OUT=$$@ \
 	    $(STA_SINGLE_RUN) scripts/model_timing.tcl > $$(@:.txt=.log) 2>&1 || (grep -h FAIL $$(@:.txt=.log); rm -f $$@; exit 1)
@@ -618,8 +654,9 @@ check-handoff-timing:
 # BAD INPUTS OF THE PACKAGE CHECKS
 # A LEF whose pins are swapped, moved, lengthened and on the wrong layer, against the GDS
 # of its own small DEF. A timing model of the bad hierarchy's block whose arcs are far
-# faster than the block's netlist.
-check-handoff-cases: | $(LIBS_ss)
+# faster than the block's netlist, a model session's file cut off inside a line, and shift
+# timed through a clock gate of the kit's own library.
+check-handoff-cases: | $(LIBS_ss) $(ICG_LIBS_ss)
 	mkdir -p $(CASES)
 	@$(call expect_failure,$(HANDOFF_PYTHON) scripts/def_to_gds.py --def tests/cases/lef_pins_bad/block.def \
 	    --lyt $(LAYER_MAP) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(CASES)/pin_block.gds \
@@ -635,6 +672,15 @@ check-handoff-cases: | $(LIBS_ss)
 	    && $(PYTHON) scripts/model_timing_compare.py --label "bad case" --tolerance $(HANDOFF_TOLERANCE) \
 	    --pair $(CASES)/model_timing_model.txt $(CASES)/model_timing_flat.txt \
 	    tests/cases/model_timing_bad/written.figures,model_timing)
+	@$(call expect_failure,$(PYTHON) scripts/model_timing_compare.py --label "bad case cut off" \
+	    --tolerance $(HANDOFF_TOLERANCE) --pair tests/cases/model_timing_bad/cut.txt \
+	    tests/cases/model_timing_bad/cut.txt tests/cases/model_timing_bad/written.figures,model_timing_cut)
+	@$(call expect_failure,$(call shift_case,$(LIBS_ss)) CHECK_NAME="model timing in shift (bad case)" \
+	    CHECK_OUT=$(CASES)/model_timing_shift.txt $(STA_RUN) scripts/model_timing.tcl,model_timing_shift)
+	@$(call shift_case,$(ICG_LIBS_ss)) CHECK_NAME="model timing in shift (clock-gate copies)" \
+	    CHECK_OUT=$(CASES)/model_timing_shift_icg.txt $(STA_RUN) scripts/model_timing.tcl \
+	    > $(CASES)/model_timing_shift_icg.log 2>&1 \
+	    || { echo "model timing in shift failed on the clock-gate copies"; exit 1; }
 	@echo "every package check failed on its bad input"
 
 versions:

@@ -9,12 +9,14 @@ def read_figures(path):
     figures = {}
     endpoints = {}
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             words = line.split()
-            if words and words[0] == "endpoint":
+            if len(words) == 4 and words[0] == "endpoint":
                 endpoints[words[1]] = tuple(math.inf if word == "INF" else float(word) for word in words[2:4])
-            elif len(words) == 2:
+            elif len(words) == 2 and words[0] != "endpoint":
                 figures[words[0]] = words[1]
+            else:
+                raise ValueError(f"line {number} not understood: {line.strip()[:80]!r}")
     return figures, endpoints
 
 
@@ -66,6 +68,8 @@ def main():
                 raise ValueError(f"{flat_path} is not {mode} at {corner}")
             if written_figures["mode"] != mode:
                 raise ValueError(f"{written_path} is not {mode}")
+            if not model_endpoints or not flat_endpoints:
+                raise ValueError("no endpoints")
         except (OSError, ValueError, KeyError, IndexError) as error:
             faults.append(f"{model_path}: no figures ({error})")
             continue
@@ -83,11 +87,13 @@ def main():
         timed = [sum(1 for slacks in endpoints.values() if not all(math.isinf(slack) for slack in slacks))
                  for endpoints in (model_endpoints, flat_endpoints)]
         row = [mode, corner, f"{timed[0]}/{timed[1]}"]
+        counts = []
         for kind in ("setup", "hold"):
             # Flat timing also times the unit's own registers, which the model hides and the
             # unit's own sign-off judges, so the worst slacks are compared on common endpoints.
             flat_worst = float(flat_figures[f"{kind}_worst_ps"])
             (endpoint_difference, endpoint), count = worst_difference(model_endpoints, flat_endpoints, kind)
+            counts.append(count)
             common = worst_common(model_endpoints, flat_endpoints, kind)
             if common is None:
                 row += ["-", f"{flat_worst:.1f}", "-", "-", "-"]
@@ -103,11 +109,13 @@ def main():
             elif abs(endpoint_difference) > args.tolerance:
                 faults.append(f"{kind} slack of {endpoint} in {mode} at {corner}: {endpoint_difference:+.1f} ps "
                               f"on the model against flat ({count} common endpoints)")
+        row.append(f"{counts[0]}/{counts[1]}")
         rows.append(row)
 
     # TABLE
     header = ["mode", "corner", "timed model/flat", "setup model", "setup flat", "flat all", "difference",
-              "worst endpoint", "hold model", "hold flat", "flat all", "difference", "worst endpoint"]
+              "worst endpoint", "hold model", "hold flat", "flat all", "difference", "worst endpoint",
+              "common setup/hold"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
         if rows else [len(title) for title in header]
     print("  " + "  ".join(title.rjust(width) for title, width in zip(header, widths)))
