@@ -22,19 +22,8 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
 # sequential libraries without that condition (scripts/icg_arcs.py). A scan input without
 # a hold check in shift fails the check.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-    set scan_inputs [get_pins -hierarchical -filter "direction==input" */SI]
-    set untimed 0
-    foreach pin $scan_inputs {
-        set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack] || abs($slack) > 1e20} {
-            incr untimed
-        }
-    }
-    puts "shift: [llength $scan_inputs] scan inputs, $untimed without a hold check"
-    if {[llength $scan_inputs] == 0 || $untimed > 0} {
-        puts "FAIL $::env(CHECK_NAME): $untimed of [llength $scan_inputs] scan inputs untimed in shift"
-        exit 1
-    }
+    source [file join [file dirname [info script]] scan_hold.tcl]
+    require_scan_hold_checks $::env(CHECK_NAME)
 }
 
 # TIMING
