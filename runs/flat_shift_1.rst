@@ -83,12 +83,12 @@ a scan hop inside ``u_unit0``'s write queue::
     Path Type: min
               6.5   slack (MET)
 
-The held runs time 46,260 fewer endpoints, about one for each scan flop: with
-``SE`` at 1 the flops' data-pin checks, which the library conditions on
-``!SE``, are off, as they are on the tester. The free run's worst setup came
-from ``scan_en`` itself, as a data input into the flops' scan muxes. Those
-paths are gone once it is a constant, so worst setup in shift rises and is
-now led by paths from ``rst_n``, timed at the shift period.
+The held runs time 46,260 fewer endpoints, exactly the scan enable pins of
+the 45,855 scan flops and the 405 clock gates, whose checks a constant
+``scan_en`` leaves out. The free run's worst setup came from ``scan_en``
+itself, as data into those pins. Those paths are gone once it is a constant,
+so worst setup in shift rises and is now led by paths from ``rst_n``, timed
+at the shift period.
 
 Not run here: capture and func with the copies. The next whole run of
 ``make checks`` times all six corners and modes on them.
