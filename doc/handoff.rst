@@ -81,8 +81,9 @@ Timing models in the test modes
 The layout flow writes each level's timing model in ``func`` alone, and the
 chip times the stitched scan chains in ``shift`` and ``capture``. The package
 therefore writes both test modes itself, the way the flow writes its views.
-Each model comes from an OpenROAD session of its own on one thread, with one
-corner loaded. It reads the final DEF on the abstracts, that corner's
+Each model comes from a session of the router of its own on one thread, with
+one corner loaded, since the router's model writer also writes the flow's
+views. It reads the final DEF on the abstracts, that corner's
 libraries and parasitics, and ``constraints/LEVEL.sdc`` in the mode with the
 tree propagated, and then writes the model. The driving cells of
 ``constraints/LEVEL.drive.sdc`` stay out, since the model writer would count
@@ -114,9 +115,9 @@ edge through that arc, and every register behind a gate goes unclocked.
 
 In a trial session on the kit's own files, the unit's shift model at SS had
 clock arcs at 3 of its 301 clocked outputs. On the copies the models hold the
-arcs below. The supply pins, which the model writer gives as signal inputs,
-are turned into power and ground pins with the voltage of the corner, as in
-the flow's views.
+arcs below, at every corner. The router writes the supply pins as power and
+ground pins with the corner's voltage, and a session fails if either is
+missing.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +149,17 @@ the flow's views.
      - 7
 
 The cluster's test modes also check its 176 scan inputs, which ``func`` holds
-at 0. The shift and capture models of a level are the same but for at most
-one value, the unit's clock tree latency or a hold check of the cluster at
-FF, which differs by less than 0.01 ps. Both modes run ``clk``
-at 10 ns with ``test_mode`` at 1, and the kit's scan flops keep setup and hold
-checks on D and on SI that do not depend on SE. Each mode therefore times both
-inputs of every scan flop, and ``scan_en`` changes no arc that reaches a port.
+at 0. Both test modes run ``clk`` at 10 ns with ``test_mode`` at 1, and the
+kit's scan flops keep setup and hold checks on D and on SI that do not depend
+on SE, so each mode times both inputs of every scan flop. The shift and
+capture models of a level therefore differ only in a few table values, by at
+most 0.2 ps in the unit and 10.0 ps in the cluster.
+
+The timer's own model writer (``write_timing_model`` in ``sta`` or
+OpenROAD) was tried first and is not used. It tabulates each clock-to-output
+arc against load alone, at one clock slew, and its unit models came out up
+to 34 ps later than flat timing in setup and 49 ps in hold at the outputs of
+the units (Results).
 
 What the views leave out
 ------------------------
@@ -211,9 +217,8 @@ The tolerance of 10 ps follows from what a timing model is. On the model a
 path differs from flat only in the part inside a unit, which the model gives
 as a table in input slew and load. The unit's clock-to-output arcs at the slow
 corner are 343 to 438 ps at the smallest slew and load, and an interpolation
-error of 2% on such an arc is 7 to 9 ps. In the unit's shift and capture
-models, which OpenROAD writes as tables in load alone, the same arcs are 397
-to 474 ps at the smallest load, and 2% is 8 to 9 ps. The known faults of a written model
+error of 2% on such an arc is 7 to 9 ps. The shift and capture models have
+the same tables. The known faults of a written model
 are several times larger: driving cells of the constraints counted into every
 arc, or a fast view written with the slow corner loaded.
 
@@ -227,33 +232,29 @@ Results
 Test-mode models
 ~~~~~~~~~~~~~~~~
 
-We built the package with the test-mode models at commit ``7aadbeb``, from
-the routed levels of the release run (``runs/release_1.rst``), whose DEF,
-parasitics and views the build folder still held. The run was ``make
-handoff-package`` and then ``make handoff-checks``, with
-``HANDOFF_ALLOW_CHANGES=1`` and with the package, its work folder, the
-library copies and the check cases in folders of their own. The package has
-48 files. Other runs shared the machine.
+We built the package with the test-mode models written by the router at
+commit ``5465428``, from the routed levels of the release run
+(``runs/release_1.rst``), whose DEF, parasitics and views the build folder
+still held. The run was ``make handoff-package`` and then ``make
+handoff-checks``, with ``HANDOFF_ALLOW_CHANGES=1`` and with the package, its
+work folder, the library copies and the check cases in folders of their own.
+The package has 48 files (684 MB). Other runs shared the machine.
 
-- A first build at ``09575cb``, before the models' supply pins were
-  rewritten, ran all 30 sessions of the package, 12 models and 18
-  constraints files, in 16 minutes on four threads. Its checks took 15
-  minutes on four threads.
-- At ``7aadbeb`` the 12 models and the 9 constraints files of the cluster
-  that rest on them were written again in 10 minutes on four threads, and the
-  checks took 17 minutes on three. The comparison's inputs and results were
-  those of the first build, byte for byte.
+- The 12 models and the 9 constraints files of the cluster that rest on them
+  were written in 4 minutes on four threads. The checks took 17 minutes on
+  four threads.
 - Both pin checks pass as before, 967 pins with 1,027 shapes on the unit and
   1,150 pins with 1,208 shapes on the cluster.
 - The written constraints reproduce the slack of their sessions in every mode
   and corner.
 - In shift, all 9,115 scan inputs of the cluster on the model and all 45,855
   of the flat cluster have a hold check.
-- The timing check fails in shift and in capture.
+- The timing check passes in every mode and corner. The model and flat agree
+  within 3.6 ps at every common endpoint.
 
-Slack is in ps. The model and flat columns are the worst slack over the
-endpoints that both time, and the difference is model less flat at one
-endpoint.
+Slack is in ps. The worst slack over the endpoints that both time is the same
+on the model and flat to 0.1 ps, and the difference is model less flat at
+one endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -261,131 +262,98 @@ endpoint.
    * - Mode
      - Corner
      - Common endpoints, setup/hold
-     - Setup, model
-     - Setup, flat
+     - Setup, model and flat
      - Largest setup difference at an endpoint
-     - Hold, model
-     - Hold, flat
+     - Hold, model and flat
      - Largest hold difference at an endpoint
    * - func
      - ss
      - 19,338/19,280
      - 68.5
-     - 68.5
      - -3.6
-     - 27.1
      - 27.1
      - +2.3
    * - func
      - ff
      - 19,338/19,280
      - 203.8
-     - 203.8
      - -1.4
-     - 9.5
      - 9.5
      - -1.6
    * - func
      - tt
      - 19,338/19,280
      - 159.0
-     - 159.0
      - -2.3
-     - 17.7
      - 17.7
      - +1.6
    * - shift
      - ss
      - 19,372/19,372
      - 3109.3
-     - 3109.3
-     - -33.6
+     - -3.6
      - 25.6
-     - 25.6
-     - +49.2
+     - +2.3
    * - shift
      - ff
      - 19,372/19,372
      - 3511.3
-     - 3511.3
-     - -14.3
+     - -1.4
      - 7.6
-     - 7.6
-     - +24.9
+     - -1.6
    * - shift
      - tt
      - 19,372/19,372
      - 3376.1
-     - 3376.1
-     - -21.0
+     - -2.3
      - 16.6
-     - 16.6
-     - +32.8
+     - +1.6
    * - capture
      - ss
      - 19,372/19,372
      - 3109.3
-     - 3109.3
-     - -33.6
+     - -3.6
      - 25.6
-     - 25.6
-     - +49.2
+     - +2.3
    * - capture
      - ff
      - 19,372/19,372
      - 3511.3
-     - 3511.3
-     - -14.3
+     - -1.4
      - 7.6
-     - 7.6
-     - +24.9
+     - -1.6
    * - capture
      - tt
      - 19,372/19,372
      - 3376.1
-     - 3376.1
-     - -21.0
+     - -2.3
      - 16.6
-     - 16.6
-     - +32.8
+     - +1.6
 
 In ``func`` the check gives the figures of the release package below, and
 its model and flat sessions wrote the same files, byte for byte, on the
-clock-gate copies as on the kit's own libraries. In shift and capture the
-worst slacks over common endpoints agree within 0.1 ps, and shift gives the
-figures of capture, as sign-off does. Flat timing with ``scan_en`` held times
-95,640 endpoints, where the release package's shift check with ``scan_en``
-free timed 141,900. The difference, 46,260, is exactly the scan enable pins
-of the flops and clock gates, which a constant ``scan_en`` leaves untimed.
+clock-gate copies as on the kit's own libraries. Shift gives the figures of
+capture, as sign-off does. Flat timing with ``scan_en`` held times 95,640
+endpoints, where the release package's shift check with ``scan_en`` free
+timed 141,900. The difference, 46,260, is exactly the scan enable pins of the
+flops and clock gates, which a constant ``scan_en`` leaves untimed.
 
-The differences beyond the tolerance all lie at endpoints that a unit's
-output reaches, and every other common endpoint agrees within 1 ps.
+The first build, at ``7aadbeb``, wrote the test-mode models with the timer's
+own writer, and the check failed in shift and capture.
 
-- At SS, 1,164 endpoints differ by more than 10 ps in setup and 1,203 in hold.
-  They are the link registers that take the units' read data, status and
-  handshakes (1,024 of them read data) and 140 of the cluster's scan outputs.
-- The model's arrival is later than flat at every one of them. At SS that
-  gives 19 to 34 ps less setup slack and 12 to 49 ps more hold slack, so the
-  model is pessimistic in setup and optimistic in hold. Flat hold slack at
-  these endpoints is at least 73 ps at SS and 28 ps at FF, so none of them
-  fails.
-- The unit's clock to output arcs cause it. In a trial session on the unit in
-  shift at SS, the written arc from ``clk`` to ``dma_rd_data[78]`` was 53 ps
-  (fall) and 34 ps (rise) later than the path that the same session reported
-  to that port at the same load.
-- In that session the written model did not change when we removed the
-  derates, the clock uncertainty or the output delays, or when we set the
-  clock's input transition to 0. A trial in ``sta`` on the unit's netlist and
-  parasitics wrote the same arcs, so the offset lies in OpenSTA's model writer
-  and not in reading the DEF. The writer gives one table an arc in load
-  alone, which the chip uses for setup and for hold alike.
-- In ``sta`` trials without derates, at the port's load, the path to
-  ``dma_rd_data[78]`` reached the written arc only when ``clk`` was given an
-  input transition of 160 to 320 ps, where a unit's clock arrives with about
-  9 ps. With the level's derates the late path lies 6 to 12 ps under the
-  written arc. We have not found what the writer does, and the models are not
-  corrected for it. The flow's ``func`` views, written by the router with two
-  arcs an output in input slew and load, agree with flat within 3.6 ps.
+- At SS, 1,164 endpoints differed by more than 10 ps in setup and 1,203 in
+  hold, all reached from a unit's output: the link registers that take the
+  units' read data, status and handshakes, and 140 of the cluster's scan
+  outputs. Every other common endpoint agreed within 1 ps.
+- The model's arrival was later than flat at every one of them, by up to
+  34 ps in setup and 49 ps in hold at SS, so the model was optimistic in
+  hold. Flat hold slack at these endpoints is at least 73 ps at SS and 28 ps
+  at FF.
+- That writer gives each clock-to-output arc one table in load alone. In the
+  unit's shift model at SS the arc from ``clk`` to ``dma_rd_data[78]`` starts
+  at 432.6 ps, where the router's model, which indexes the arc by clock slew
+  and load, starts at 367.9 ps at the smallest slew. A unit's clock arrives
+  with about 9 ps of slew.
 
 Release package
 ~~~~~~~~~~~~~~~
@@ -620,15 +588,8 @@ explained.
 Open points
 -----------
 
-- The shift and capture models fail the package's timing check. At the
-  endpoints that a unit's output reaches, the unit's model as OpenROAD writes
-  it is later than flat by up to 34 ps in setup and 49 ps in hold at SS, and
-  so optimistic in hold. Until the writer's fault is found, a chip that times
-  its test modes on these models should time the paths from the units'
-  outputs flat, or keep that much hold margin on them.
-- The model writer takes no derate, so the checks at the unit's inputs carry
-  none of the unit's own derates. No check compares them with flat, since
-  flat timing has no endpoint at a unit's input.
+- The checks at the unit's inputs in the models are not compared with flat
+  timing, since flat timing has no endpoint at a unit's input.
 - A chip that times shift with the kit's own clock-gate libraries leaves the
   gated registers unclocked, as the package's sessions did before. It needs
   copies like ours, or a timer that passes the edge with the test enable
