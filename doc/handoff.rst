@@ -11,13 +11,11 @@ and the package carries the views that those notes list.
 Building the package
 --------------------
 
-``make THREADS=3 handoff`` builds both levels to GDS if they are not built
+``make THREADS=4 handoff`` builds both levels to GDS if they are not built
 yet, fills ``build/handoff`` and then checks the package from its own files.
-On three threads the first package took 14 minutes after the levels were
-routed, and its checks 18 minutes. The constraints sessions and the timing sessions
-each run on one thread, three side by side. The package now also writes the
-models of the test modes, and on four threads all its sessions took 16
-minutes (Results).
+Every session of the package runs on one thread, ``THREADS`` side by side. On
+four threads the package of release 1.1 took 10 minutes after the levels were
+routed, and its checks 13 minutes (Results).
 
 The package is meant to leave the project only from committed sources. The
 manifest step therefore fails when tracked files differ from the commit.
@@ -355,13 +353,20 @@ own writer, and the check failed in shift and capture.
   and load, starts at 367.9 ps at the smallest slew. A unit's clock arrives
   with about 9 ps of slew.
 
-Release package
-~~~~~~~~~~~~~~~
+Release packages
+~~~~~~~~~~~~~~~~
 
-The release package was built by ``make handoff THREADS=4`` in the clean clone
-of the release run (``runs/release_1.rst``), at commit ``b986d01``, from the
-databases that were signed off there: 36 files, 651 MB. All three package
-checks pass. The pin checks find 967 pins with 1,027 shapes on the unit and
+The package of release 1.1 was built by ``make handoff THREADS=4`` in the
+clean clone of its release run (``runs/release_2.rst``), at commit
+``de481f1``, from the databases that were signed off there: 48 files,
+684 MB, in 10 minutes, and its checks took 13. All three checks pass, and
+the timing check gives the figures of the table above in every mode and
+corner, line for line.
+
+The package of release 1.0 was built in the same way in the clone of its
+release run (``runs/release_1.rst``), at commit ``b986d01``: 36 files,
+651 MB, with ``func`` models only. All three package checks passed, the
+test modes then on the ``func`` models with ``scan_en`` free. The pin checks find 967 pins with 1,027 shapes on the unit and
 1,150 pins with 1,208 shapes on the cluster, with no fault. The written
 constraints gave the slack of their sessions in every mode and corner. Slack
 is in ps. The model and flat columns are the worst slack over the endpoints
