@@ -286,6 +286,13 @@ tester holds ``test_mode`` and ``scan_en`` at 1, and in capture ``test_mode`` at
 past their synchronizers, the tester changes them only between capture pulses,
 with the clocks stopped. Test patterns are not part of the hand-off.
 
+The package has each level's Liberty in ``shift`` and ``capture`` as well as
+``func``, for timing the stitched chains at chip level. The kit's clock gates
+condition their clock arc on ENA and SE, so a timer that holds ``scan_en`` at
+1 leaves the registers behind them unclocked. The package's sessions read
+copies of the sequential libraries without that condition
+(``scripts/icg_arcs.py``), and a chip timing shift should do the same.
+
 Memory BIST
 -----------
 
