@@ -178,3 +178,23 @@ measured there (a dash).
      - -
      - 0
      - 307.2 x 340.2, 33,093 own
+   * - ``release_2`` (unit)
+     - unit
+     - ``6f92278``
+     - clean clone to GDS (same GDS as ``release_1``), whole sign-off and release bars
+     - 0 (+35.7)
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 116.5 x 163.1, 35,955
+   * - ``release_2`` (cluster)
+     - cluster
+     - ``6f92278``
+     - clean clone to GDS (same GDS as ``release_1``), whole sign-off and release bars
+     - 0 (+60.2)
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 307.2 x 340.2, 33,093 own

@@ -59,7 +59,7 @@ to their top bits.
      - Argument, not proved
    * - 8
      - the root clock gate's busy term
-     - proved equivalent in 5.7 s in a run of ``f9424d1`` beside one four-thread layout job, and replaced by 30; beside heavier jobs the proof stops at its frame limit ("No output failed in 6 frames", release 1.0) and the mutant survives
+     - proved equivalent in 5.7 s in a run of ``f9424d1`` beside one four-thread layout job, and in 4.5 s in the release-bar run of release 1.1 beside the hand-off build, each time replaced by 30; beside heavier jobs the proof stops at its frame limit ("No output failed in 6 frames", release 1.0 and the normal run of release 1.1) and the mutant survives
      - adds clock edges only while nothing can change state
    * - 15
      - the root clock gate's reset term
@@ -67,7 +67,7 @@ to their top bits.
      - keeps clock edges only while nothing can change state
    * - 30 (drawn when 8 is replaced)
      - lane 1's result-gate enable
-     - a difference within two frames; the set-aside analysis ends empty under the same limit
+     - a difference in frame 1 (release 1.1); the set-aside analysis ends empty under the same limit
      - none made
    * - 20, 22
      - second write-back slot of lanes 1 and 0
