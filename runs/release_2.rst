@@ -7,8 +7,9 @@ to GDS, ran the sign-off command on the unit and then on the cluster at
 ``-j 8``, and then the project's own checks side by side on four threads.
 The clone was then moved on to ``de481f1``, whose changes after ``6f92278``
 are the hand-off package's test-mode views, the DRC coverage target, the
-shift check shared by flat timing and the package, records and documents,
-and no input of a layout stage or of sign-off's checks (``make -n`` listed no stage to redo). There the
+shift check shared by flat timing and the package, the text of the pending
+rows (the cluster's DRC coverage row dropped), records and documents, and no
+input of a layout stage (``make -n`` listed no stage to redo). There the
 release bars ran at each level and ``make handoff THREADS=4`` built and
 checked the package. DRC draws, the hand-off work and a CI run shared the
 machine during the first half of the run.
