@@ -7,6 +7,9 @@ PYTHON ?= python3
 
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
+ifneq ($(ECO_CONFIG),)
+include $(ECO_CONFIG)
+endif
 include tools/flow.mk
 
 B := $(BUILD)/$(LEVEL)$(B_SUFFIX)
@@ -136,7 +139,32 @@ $(eval $(call stage,12_detail_route,$(ROUTED_GLOBALLY),flow/detail_route.tcl $(C
 
 # ECO
 # A level may mend the routed layout with a script of its own (ECO_SCRIPT) before fill.
-ifneq ($(ECO_SCRIPT),)
+# With ECO_BASE, the build folder of a released level, the script starts instead from that
+# level's filled database and brings in the cones that this folder's synthesis changes
+# (scripts/eco_cones.py), and only fill, views, the final report and the GDS follow here.
+ifneq ($(ECO_BASE),)
+export ECO_EDITS := $(B)/eco/edits.txt
+ECO_LEFS := $(BLOCK_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(B)/eco.key: $(B)/synth.key $(ECO_BASE)/13_fill.key FORCE | $(B)
+	@$(KEY) $@ $(B)/synth.key $(ECO_BASE)/13_fill.key scripts/eco_cones.py scripts/netlist.py $(CELL_LIBS)
+
+$(ECO_EDITS): $(B)/eco.key | $(SYNTH_NETLIST) $(ECO_BASE)/final/$(LEVEL).v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --new $(SYNTH_NETLIST) --old $(ECO_BASE)/synth/synth.v \
+	    --routed $(ECO_BASE)/final/$(LEVEL).v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    $(foreach lib,$(CELL_LIBS),--liberty $(lib)) --out $@ > $(B)/eco/cones.txt || (tail -5 $(B)/eco/cones.txt; rm -f $@; exit 1)
+	head -3 $(B)/eco/cones.txt; tail -3 $(B)/eco/cones.txt
+
+$(B)/12_eco.key: $(B)/eco.key FORCE | $(B)
+	@$(KEY) $@ $(COMMON_VALUES) $(foreach name,$(ECO_SETTINGS) $(DETAIL_ROUTE_SETTINGS) MACRO_KEEP_OUT,--value "$(name)=$($(name))") \
+	    $(B)/eco.key $(COMMON_INPUTS) $(ECO_SCRIPT) $(CORNER_INPUTS)
+
+$(B)/12_eco.odb: $(B)/12_eco.key | $(ECO_EDITS) $(ECO_BASE)/13_fill.odb $(LOGS) $(REPORTS_DIR)
+	STAGE_OUTPUT=$@ STAGE_INPUT=$(ECO_BASE)/13_fill.odb $(call layout,$(firstword $(ECO_SCRIPT)),$(LOGS)/12_eco.log) \
+	    > /dev/null || (tail -30 $(LOGS)/12_eco.log; rm -f $@; exit 1)
+ROUTED := 12_eco
+else ifneq ($(ECO_SCRIPT),)
 $(eval $(call stage,12_eco,12_detail_route,$(ECO_SCRIPT) $(CORNER_INPUTS),$(ECO_SETTINGS) \
     $(DETAIL_ROUTE_SETTINGS) MACRO_KEEP_OUT))
 ROUTED := 12_eco
