@@ -1,0 +1,28 @@
+# DRC COVERAGE
+# Sign-off's DRC checks a sample of each die's windows. Further draws on the same layouts,
+# each in its own folder, are counted together with the run of 'make signoff'. A draw is
+# made again only when its level's GDS or configuration changes in content. Draws run side
+# by side under make -j, DRC_CORES each.
+DRC_SEEDS_vector_unit ?= 2 3 4 5
+DRC_SEEDS_vector_cluster ?= 2 3 4 5 6 7 8
+DRC_CORES ?= 4
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS_$(1)),$(BUILD)/signoff/$(1)_drc_$(seed))
+
+drc-coverage: drc-coverage-vector_unit drc-coverage-vector_cluster
+
+$(BUILD)/signoff/%_drc.key: FORCE
+	$(PYTHON) scripts/stage_key.py $@ $(BUILD)/$*/final/$*.gds signoff/$*.toml signoff/$*.limits.toml
+
+define drc_draw
+$(BUILD)/signoff/$(1)_drc_$(2)/report.json: $(BUILD)/signoff/$(1)_drc.key
+	signoff run signoff/$(1).toml --only drc --seed $(2) -j $(DRC_CORES) --out $(BUILD)/signoff/$(1)_drc_$(2) > /dev/null
+endef
+
+define drc_coverage
+drc-coverage-$(1): $(addsuffix /report.json,$(call DRC_RUNS,$(1)))
+	$(IMAGE_PYTHON) scripts/drc_coverage.py --label $(1) --run $(BUILD)/signoff/$(1) \
+	    $(foreach run,$(call DRC_RUNS,$(1)),--run $(run))
+endef
+
+$(foreach level,vector_unit vector_cluster,$(foreach seed,$(DRC_SEEDS_$(level)),\
+    $(eval $(call drc_draw,$(level),$(seed))))$(eval $(call drc_coverage,$(level))))
