@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check bench mutants libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
+.PHONY: all ci model-check bench mutants bench-eco mutants-eco libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -115,8 +115,15 @@ bench:
 mutants:
 	signoff run signoff/vector_cluster.toml --only mutants --out $(BUILD)/signoff/ci_mutants
 
+# The ECO's configuration on its patched copy of the sources.
+bench-eco: eco-src
+	signoff run signoff/vector_cluster_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bench_eco1
+
+mutants-eco: eco-src
+	signoff run signoff/vector_cluster_eco1.toml --only mutants --out $(BUILD)/signoff/ci_mutants_eco1
+
 # CI
-ci: model-check bench mutants synth-vector_unit place-vector_unit check-floorplan-vector_unit \
+ci: model-check bench mutants bench-eco mutants-eco synth-vector_unit place-vector_unit check-floorplan-vector_unit \
     equivalence-vector_unit early-vector_unit synth-vector_cluster early-vector_cluster
 
 # SIZING
@@ -150,8 +157,14 @@ doc/images/vector_cluster_routed.png: final-vector_cluster
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
 	    --png $@ --width 520
 
+# The ECO's cells in red among the released ones, each drawn 1.5 um larger.
+doc/images/vector_cluster_eco1_routed.png: eco
+	$(IMAGE_PYTHON) scripts/layout_image.py --def $(ECO_B)/final/vector_cluster.def $(IMAGE_LEFS) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
+	    --mark $(ECO_B)/reports/eco_added.txt --grow 1.5 --png $@ --width 520
+
 images: doc/images/vector_unit_placed.png doc/images/vector_cluster_placed.png doc/images/vector_unit_routed.png \
-    doc/images/vector_cluster_routed.png
+    doc/images/vector_cluster_routed.png doc/images/vector_cluster_eco1_routed.png
 
 # SUPPLY SOURCES
 # Sign-off feeds the cluster's grid at its bumps, written from the routed grid.
@@ -171,7 +184,7 @@ ECO_SOURCES := $(ECO_PATCHES)
 ECO_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=vector_cluster B_SUFFIX=_eco1 \
     RTL_DIR=$(ECO_SRC)/rtl ECO_CONFIG=eco/eco1/config.mk
 
-.PHONY: eco eco-src eco-synth
+.PHONY: eco eco-src eco-synth eco-paths
 
 $(ECO_B)/src.key: FORCE
 	$(PYTHON) scripts/stage_key.py $@ $(sort $(wildcard rtl/* model/* tb/*)) $(ECO_PATCHES)
@@ -190,6 +203,31 @@ eco-synth: eco-src libs
 
 eco: eco-src libs corner-libs final-vector_cluster
 	$(ECO_MAKE) final
+
+# Setup at SS and hold at FF in func at the patch's endpoints and at the whole cluster, on
+# the released layout and on the ECO's, each with its final parasitics and the unit's views.
+ECO_PATHS := $(ECO_B)/paths
+eco_layout_released := $(BUILD)/vector_cluster/final/vector_cluster
+eco_layout_eco1 := $(ECO_B)/final/vector_cluster
+
+define eco_paths_run
+	CHECK_NAME="eco paths $(1) $(2)" CHECK_LIBS="$(LIBS_$(2)) $(BUILD)/vector_unit/views/vector_unit_$(2).lib" \
+	CHECK_NETLISTS=$(eco_layout_$(1)).v CHECK_TOP=vector_cluster CHECK_SPEF=$(eco_layout_$(1))_$(2).spef \
+	CHECK_BLOCK_SPEF= CHECK_SDC="$(CLUSTER_SDC)" SIGNOFF_MODE=func CHECK_CLOCKS=propagated \
+	CHECK_ENDPOINTS=$(ECO_PATHS)/endpoints.txt CHECK_OUT=$(ECO_PATHS)/$(1)_$(2).tsv \
+	    $(STA_RUN) scripts/eco_paths.tcl > $(ECO_PATHS)/$(1)_$(2).log 2>&1 || { tail -5 $(ECO_PATHS)/$(1)_$(2).log; exit 1; }
+
+endef
+
+eco-paths: eco
+	mkdir -p $(ECO_PATHS)
+	{ awk '$$1 == "endpoint" {print $$2 "/" $$3} $$1 == "register" {print $$2 "/SI"}' $(ECO_B)/eco/edits.txt; \
+	    sed -n 's/^eco: .* before \(.*\)$$/\1\/SI/p' $(ECO_B)/logs/12_eco.log | tr -d '\\'; } \
+	    | sed 's/\[/\\[/g; s/\]/\\]/g' > $(ECO_PATHS)/endpoints.txt
+	$(foreach layout,released eco1,$(foreach corner,ss ff,$(call eco_paths_run,$(layout),$(corner))))
+	paste $(ECO_PATHS)/released_ss.tsv $(ECO_PATHS)/eco1_ss.tsv $(ECO_PATHS)/released_ff.tsv $(ECO_PATHS)/eco1_ff.tsv \
+	    | awk -F'\t' 'BEGIN {print "endpoint\tsetup SS released\tsetup SS eco1\thold FF released\thold FF eco1"} \
+	    {print $$1 "\t" $$2 "\t" $$5 "\t" $$9 "\t" $$12}' | tee $(ECO_PATHS)/paths.tsv
 
 # SIGN-OFF
 # Every level from its sources to GDS, the ECO of the released cluster, the sign-off

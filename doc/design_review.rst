@@ -6,7 +6,7 @@ Before design work the plan was checked against the requirements in a review
 cases through it, recomputed its budgets and reported only faults it could
 show. Nothing was run for that review. Findings O (ordinary operation), L (limits, errors and mode changes)
 and B (budgets) come from that review, and P1 to P4 are further cases found by
-reading the plan. Every fix below is in *Pipit-VCL plan* or in
+reading the plan. P5 was found in release 1.1 by the bench of ECO 1. Every fix below is in *Pipit-VCL plan* or in
 *Pipit-VCL interface*.
 
 The bench runs are named ``test=NAME``. Our own scripts are the four-state
@@ -191,3 +191,14 @@ load, the clock-gating count, the idle SRAM enable check and flat timing.
        asynchronously.
      - ``test=resets`` (``rst_n`` asserted at random phases during commands),
        four-state reset simulation
+   * - P5
+     - After an APB reset the ``pclk`` side's two synchronizers of the core
+       state start from 0, so a core-side access started within two ``pclk``
+       cycles of the APB logic leaving reset completes with ``pslverr`` = 1
+       while the core runs. Found in release 1.1 by the bench of ECO 1, which
+       reads ``ERROR`` in the first cycle after each reset.
+     - minor
+     - ECO 1 (release 1.2) keeps both synchronizers sampling through an APB
+       reset.
+     - ``test=error_unit`` (``ERROR`` read from the first cycle after
+       ``presetn`` rises)

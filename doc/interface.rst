@@ -405,6 +405,14 @@ Each error sets ``IRQ_STATUS.error``, increments ``ERROR.count`` and gives one
 when it completes. ``ERROR.code`` holds the code of the first error since it
 was last cleared.
 
+With code 4, ``ERROR.unit`` holds the number of the unit whose discarded
+operation set the code. When several units discard an operation in the cycle
+that records the code, it holds the lowest of their numbers. With any other
+code, and while no code is held, it reads 0. It is recorded and cleared
+together with ``ERROR.code``, so a clearing write that meets a new error
+leaves both the new code and its unit. Release 1.1 and earlier have no unit
+field, and ``ID`` tells the releases apart.
+
 APB registers
 -------------
 
@@ -430,7 +438,7 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
      - ``ID``
      - APB
      - RO
-     - 0x5643_4C01
+     - 0x5643_4C02 from release 1.2 (0x5643_4C01 in release 1.1 and earlier)
    * - 0x004
      - ``SCRATCH``
      - APB
@@ -460,7 +468,7 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
      - ``ERROR``
      - core
      - RO
-     - ``[3:0]`` code of the first error, ``[23:16]`` error count (saturates at 255); both clear when ``IRQ_STATUS.error`` is cleared
+     - ``[3:0]`` code of the first error, ``[5:4]`` unit of a code 4 (from release 1.2), ``[23:16]`` error count (saturates at 255); all clear when ``IRQ_STATUS.error`` is cleared
    * - 0x110
      - ``DONE_TAG``
      - core
@@ -539,7 +547,11 @@ APB reset (``presetn``)
   of it may or may not have taken effect.
 - The release is synchronized into ``pclk``. An APB transfer started in the
   first cycle after ``presetn`` rises waits (``pready`` low) until the APB
-  logic is out of reset, then completes normally.
+  logic is out of reset, then completes normally. The ``pclk`` side's view of
+  the core state is kept through an APB reset, so a core-side access made then
+  completes as it would at any other time. In release 1.1 and earlier that view
+  was reset too, and a core-side access started within two ``pclk`` cycles of
+  the APB logic leaving reset completed with ``pslverr`` = 1 and read data 0.
 
 Power
 -----

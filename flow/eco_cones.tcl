@@ -97,17 +97,25 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "eco: [llength $added] cells added, [llength $registers] of them registers"
+set stream [open $reports/eco_added.txt w]
+foreach inst $added {
+    puts $stream "[$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
 
 # DEAD LOGIC
 # Gates whose outputs no longer reach a load are removed, back from the released
 # endpoints' old nets.
 set removed {}
 set touched_nets {}
-set work $released_nets
+set work {}
+foreach net $released_nets {
+    lappend work [$net getName]
+}
 while {[llength $work]} {
-    set net [lindex $work 0]
+    set net [$block findNet [lindex $work 0]]
     set work [lrange $work 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
         continue
     }
     set loads 0
@@ -120,7 +128,7 @@ while {[llength $work]} {
         }
     }
     if {$loads} {
-        lappend touched_nets $net
+        lappend touched_nets [$net getName]
         continue
     }
     foreach inst $drivers {
@@ -139,7 +147,7 @@ while {[llength $work]} {
         foreach iterm [$inst getITerms] {
             set input [$iterm getNet]
             if {[$iterm isInputSignal] && $input ne "NULL"} {
-                lappend work $input
+                lappend work [$input getName]
             }
         }
         lappend removed "[$inst getName] [[$inst getMaster] getName]"
@@ -264,7 +272,7 @@ foreach inst $registers {
     $successor disconnect
     $successor connect [[$inst findITerm QN] getNet]
     [$inst findITerm SI] connect $chain_net
-    lappend touched_nets $chain_net
+    lappend touched_nets [$chain_net getName]
     lappend stitched $best $inst
     puts "eco: [$inst getName] after [$best getName], before [[$successor getInst] getName]"
 }
@@ -276,12 +284,13 @@ foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            lappend touched_nets $net
+            lappend touched_nets [$net getName]
         }
     }
 }
-foreach net [lsort -unique $touched_nets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]

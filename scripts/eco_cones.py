@@ -476,6 +476,48 @@ class Patch:
         return []
 
 
+# FIGURES
+# What the edits remove and touch in the routed layout: the gates left without a load, and
+# the nets that are added, removed or change pins, scan and clock joins of the new
+# registers included.
+def predict(routed, patch, edits, registers):
+    loads = {net: len(pins) for net, pins in routed.loads.items()}
+    outputs = {routed.net(bit) for bit in routed.port_bits("output")}
+    touched = set(patch.nets) | {entry[3] for entry in registers}
+    for _, _, net in patch.connections:
+        loads[net] = loads.get(net, 0) + 1
+        touched.add(net)
+    for _, _, _, _, sibling in registers:
+        for pin in ("CLK", "SE"):
+            touched.add(routed.pin_net(sibling, pin))
+        touched.add(routed.pin_net(sibling, "QN"))
+    work = []
+    for entry in edits:
+        if entry[0] != "endpoint" or entry[1] not in routed.module.instances:
+            continue
+        net = routed.pin_net(entry[1], entry[2])
+        loads[net] -= 1
+        touched.update((net, entry[3]))
+        work.append(net)
+    removed = []
+    while work:
+        net = work.pop()
+        if loads.get(net, 0) or net in outputs:
+            continue
+        for instance, _ in routed.drivers.get(net, []):
+            if kind(routed, instance) in SEQUENTIAL or instance in removed:
+                continue
+            removed.append(instance)
+            touched.add(net)
+            for pin in input_pins(routed, instance):
+                input_net = routed.pin_net(instance, pin)
+                if input_net is not None:
+                    loads[input_net] -= 1
+                    touched.add(input_net)
+                    work.append(input_net)
+    return sorted(removed), touched
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cones of the registers that a new synthesis changes, as edits of the routed layout")
     parser.add_argument("--new", required=True, help="synthesis of the changed RTL")
@@ -559,6 +601,8 @@ def main():
             routed_name = patch.new_names.get(register) or patch.routed_registers[register]
             edits.append(("endpoint", routed_name, pin, target))
 
+        removed, touched = predict(routed, patch, edits, registers)
+
         with open(args.out, "w") as stream:
             for name in patch.nets + [registers_entry[3] for registers_entry in registers]:
                 stream.write(f"net {name}\n")
@@ -576,6 +620,10 @@ def main():
     for key in changed:
         print(f"  changed {key[0]}/{key[1]}")
     print(f"new registers: {len(registers)}")
+    print(f"goals: cells_added {len(patch.cells) + len(registers)}, cells_removed {len(removed)}, "
+          f"nets added, removed or with changed pins {len(touched)}")
+    for name in removed:
+        print(f"  removed {name}")
     print(f"new cells: {len(patch.cells)}, new nets: {len(patch.nets) + len(registers)}, "
           f"nets of the routed layout read: {patch.reused}, solver queries: {prover.queries}")
 

@@ -10,7 +10,13 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that pick a colour")
+parser.add_argument("--mark", help="file of instance names drawn in red over grey cells")
+parser.add_argument("--margin", type=float, default=0.0, help="with --mark, microns shown around the marked cells")
+parser.add_argument("--grow", type=float, default=0.0, help="microns added around each marked cell, to show it small")
 args = parser.parse_args()
+marked = set()
+if args.mark:
+    marked = {line.split()[0].replace("\\", "") for line in open(args.mark) if line.strip()}
 
 # MASTER SIZES
 sizes = {}
@@ -47,9 +53,13 @@ for name, master, x, y, orient in placed:
         width, height = height, width
     big = width * height > 100.0
     key = "macro" if big else group_of(name)
+    if args.mark:
+        key = "macro" if big else "marked" if name.replace("\\", "") in marked else "cells"
     if key not in layers:
         layers[key] = layout.layer(len(layers) + 1, 0, key)
     box = db.Box(int(x), int(y), int(x) + int(width * units), int(y) + int(height * units))
+    if key == "marked":
+        box = box.enlarged(int(args.grow * units), int(args.grow * units))
     top.shapes(layers[key]).insert(box)
 outline = layout.layer(100, 0, "die")
 top.shapes(outline).insert(db.Box(*die))
@@ -63,12 +73,18 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell_name = "picture"
-for number, key in enumerate(list(layers) + ["die"]):
+for number, key in enumerate(sorted(layers, key=lambda name: name == "marked") + ["die"]):
     node = lay.LayerProperties()
     node.source = f"{layout.get_info(layers.get(key, outline)).layer}/0@1"
     node.name = key
     if key == "macro":
         node.fill_color = 0x303030
+        node.dither_pattern = 0
+    elif key == "marked":
+        node.fill_color = 0xd62728
+        node.dither_pattern = 0
+    elif key == "cells":
+        node.fill_color = 0xc8c8c8
         node.dither_pattern = 0
     elif key == "die":
         node.fill_color = 0xffffff
@@ -82,5 +98,12 @@ for number, key in enumerate(list(layers) + ["die"]):
 view.max_hier()
 view.zoom_fit()
 height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+if args.mark and args.margin > 0:
+    found = top.begin_shapes_rec(layers["marked"]) if "marked" in layers else None
+    if found is None or found.at_end():
+        raise SystemExit(f"none of the marked cells of {args.mark} is placed")
+    region = db.Region(found).bbox().enlarged(int(args.margin * units), int(args.margin * units))
+    view.zoom_box(db.DBox(region.left / units, region.bottom / units, region.right / units, region.top / units))
+    height = int(args.width * region.height() / region.width())
 view.save_image(args.png, args.width, height)
 print(f"wrote {args.png} ({args.width} x {height}), groups: {', '.join(sorted(layers))}")

@@ -10,6 +10,32 @@ diff -ru a/rtl/apb_registers.sv b/rtl/apb_registers.sv
  
    logic [31:0] scratch;
    logic        core_up;
+@@ -52,12 +52,14 @@
+   // SYNCHRONIZERS
+   // The core counts as up once its own reset has ended, and as down as soon
+   // as its reset pin falls, so that an access waiting in the crossing learns
+-  // of a core reset without the core synchronizer's delay.
++  // of a core reset without the core synchronizer's delay. Both synchronizers
++  // keep sampling through an APB reset, so that a core-side access started
++  // as the APB logic leaves reset sees the core's state.
+   sync_2ff #(
+     .RESET_VALUE (1'b0)
+   ) u_core_sync (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
+     .d     (core_running),
+     .q     (core_released)
+   );
+@@ -66,7 +68,7 @@
+     .RESET_VALUE (1'b0)
+   ) u_core_pin_sync (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
+     .d     (core_reset_pin_n),
+     .q     (core_pin_high)
+   );
 diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
 --- a/rtl/core_registers.sv
 +++ b/rtl/core_registers.sv
