@@ -8,14 +8,29 @@ stream in, and the unit that the cluster's netlist, parasitics and GDS refer
 to. Ports, clocks and budgets are described in *Pipit-VCL integration notes*,
 and the package carries the views that those notes list.
 
+The package now carries the cluster as ECO 1 on release 1.1 and the unit as
+released. ECO 1 changes the top alone, so every file of the cluster comes
+from the ECO's build and every file of the unit is that of release 1.1.
+
 Building the package
 --------------------
 
-``make THREADS=4 handoff`` builds both levels to GDS if they are not built
-yet, fills ``build/handoff`` and then checks the package from its own files.
-Every session of the package runs on one thread, ``THREADS`` side by side. On
-four threads the package of release 1.1 took 10 minutes after the levels were
+``make THREADS=4 handoff`` builds both levels to GDS and ECO 1 on the
+released cluster (``make eco``) if they are not built yet, fills
+``build/handoff`` and then checks the package from its own files. Every
+session of the package runs on one thread, ``THREADS`` side by side. On four
+threads the package of release 1.1 took 10 minutes after the levels were
 routed, and its checks 13 minutes (Results).
+
+The cluster's files are taken from ``HANDOFF_CLUSTER_BUILD``, which is
+``build/vector_cluster_eco1`` by default: the GDS, netlist, parasitics,
+abstract and ``func`` views are copied from there, and the package's own
+sessions of the cluster read its final DEF and parasitics. The unit's files
+always come from ``build/vector_unit``. ``make handoff
+HANDOFF_CLUSTER_BUILD=build/vector_cluster`` builds the package of release
+1.1 again, after ``make final-vector_cluster`` instead of ``make eco``. The
+package keeps the build folder of each level in ``build/handoff_work``, and
+every file of a level is made again when its folder changes.
 
 The package is meant to leave the project only from committed sources. The
 manifest step therefore fails when tracked files differ from the commit.
@@ -46,12 +61,26 @@ Each level has a folder of its own, ``build/handoff/LEVEL``, and
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of ``func``, ``shift`` and ``capture`` at each corner, as the routed level was timed
 
-The manifest gives the commit and, for each file, its mode where it has one,
-its size, its SHA-256, the step and the log of the session that made it, the time of that log, the key
-of the layout stage that the file comes from and what the view leaves out. It
-also records where the cluster's GDS places the four unit copies, and the
-manifest step fails unless there are exactly four and the unit cell is not
-empty.
+The manifest gives the commit and, for each level, its origin and build
+folder: ``vector_cluster ECO 1 on release 1.1, built in
+build/vector_cluster_eco1``, with the ECO's patches in ``eco/eco1``, and
+``vector_unit release 1.1, built in build/vector_unit``. For each file it
+gives its mode where it has one, its size, its SHA-256, the step and the log
+of the session that made it, the time of that log, the key of the layout
+stage that the file comes from and what the view leaves out. The package's
+own sessions read the final layout, so their key is that of the final stage.
+It also records where the cluster's GDS places the four unit copies.
+
+The manifest step fails in these cases:
+
+- a copied file differs from the flow's file in the level's build folder
+- the log of a package session names another DEF than the level's final DEF
+  in that folder, or the DEF or the corner's parasitics are newer than the
+  log, as when the ECO is built again during a package build
+- the cluster's GDS does not place exactly four unit copies, or the unit
+  cell is empty
+- tracked files differ from the commit, or a patch of the ECO is not
+  tracked, unless ``HANDOFF_ALLOW_CHANGES`` is set
 
 Constraints
 -----------
@@ -83,7 +112,9 @@ Each model comes from a session of the router of its own on one thread, with
 one corner loaded, since the router's model writer also writes the flow's
 views. It reads the final DEF on the abstracts, that corner's
 libraries and parasitics, and ``constraints/LEVEL.sdc`` in the mode with the
-tree propagated, and then writes the model. The driving cells of
+tree propagated, and then writes the model. The model sessions and the
+constraints sessions load the layout and constraints with the same script
+(``scripts/load_layout.tcl``). The driving cells of
 ``constraints/LEVEL.drive.sdc`` stay out, since the model writer would count
 them into every arc. The cluster's sessions link the unit's model of the same
 mode and corner from the package.
@@ -226,6 +257,153 @@ cell, where its pins are drawn.
 
 Results
 -------
+
+ECO 1 package
+~~~~~~~~~~~~~
+
+We built the package of ECO 1 twice with ``make handoff THREADS=4
+HANDOFF_ALLOW_CHANGES=1`` in the working tree, and both runs give the
+figures below. The package in ``build/handoff`` is that of the second run,
+at commit ``7bec937``, which holds the ECO's patches. Its uncommitted changes
+were the package changes described here and other work in progress on the
+own checks and the ECO's records. The unit's files come from the routed unit
+of release 1.1, whose GDS has the release's SHA-256 (``60be0dd8...``), and
+the cluster's from ``build/vector_cluster_eco1``. Other runs shared the
+machine.
+
+- The first run, at ``4a464fc`` with the ECO's patches and cone scripts not
+  yet committed, took 40 minutes, of which the levels took the first 9. The
+  GDS scripts of the working tree were newer than the GDS files, so the
+  unit's and the released cluster's GDS were streamed again, to the same
+  SHA-256. The ECO's cone scripts had changed, so the ECO was made again from
+  its cone step, to the same DEF, netlist and GDS as before. The package then
+  took 13 minutes and its checks 18.
+- Another run built the ECO again at the end of the first package build,
+  from the same patches, which were then committed in ``7bec937``. Just
+  after the manifest was written, it rewrote the ECO's abstract, views,
+  parasitics, DEF and GDS, each with the same content, byte for byte. The
+  first package's cluster sessions were then older than the DEF they read,
+  and the manifest step refused them.
+- The second run took 22 minutes. It wrote the cluster's files again in 6
+  minutes and kept the unit's, and its checks took 16.
+- The package has 48 files (685 MB). The manifest names the cluster ``ECO 1
+  on release 1.1``, built in ``build/vector_cluster_eco1`` with the three
+  patches of ``eco/eco1`` applied, and the unit ``release 1.1``, built in
+  ``build/vector_unit``.
+- Both pin checks pass, 967 pins with 1,027 shapes on the unit and 1,150
+  pins with 1,208 shapes on the cluster, with no fault.
+- The written constraints reproduce the slack of their sessions in every
+  mode and corner.
+- In shift, all 9,119 scan inputs of the cluster on the model and all
+  45,859 of the flat cluster have a hold check, four more than in release
+  1.1.
+- The timing check passes in every mode and corner. The model and flat agree
+  within 3.6 ps at every common endpoint.
+
+The summary of the second run:
+
+.. code-block:: text
+
+   PASS  check-handoff-pins-vector_unit LEF pins against GDS (vector_unit): 967 pins, 1027 shapes ..., 0 faults
+   PASS  check-handoff-pins-vector_cluster LEF pins against GDS (vector_cluster): 1150 pins, 1208 shapes ..., 0 faults
+   PASS  check-handoff-timing         model against flat timing (vector_cluster on vector_unit's model): 9 modes and corners, slack in ps, model less flat within 10.0 ps
+   3 of 3 checks passed
+
+Slack is in ps, as in the table of the test-mode models below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Common endpoints, setup/hold
+     - Setup, model and flat
+     - Largest setup difference at an endpoint
+     - Hold, model and flat
+     - Largest hold difference at an endpoint
+   * - func
+     - ss
+     - 19,346/19,286
+     - 67.5
+     - -3.6
+     - 27.1
+     - +2.3
+   * - func
+     - ff
+     - 19,346/19,286
+     - 202.7
+     - -1.4
+     - 9.5
+     - -1.6
+   * - func
+     - tt
+     - 19,346/19,286
+     - 158.5
+     - -2.3
+     - 17.6
+     - +1.6
+   * - shift
+     - ss
+     - 19,380/19,380
+     - 2976.8
+     - -3.6
+     - 25.9
+     - +2.3
+   * - shift
+     - ff
+     - 19,380/19,380
+     - 3463.3
+     - -1.4
+     - 5.8
+     - -1.6
+   * - shift
+     - tt
+     - 19,380/19,380
+     - 3301.9
+     - -2.3
+     - 16.7
+     - +1.6
+   * - capture
+     - ss
+     - 19,380/19,380
+     - 2976.8
+     - -3.6
+     - 25.9
+     - +2.3
+   * - capture
+     - ff
+     - 19,380/19,380
+     - 3463.3
+     - -1.4
+     - 5.8
+     - -1.6
+   * - capture
+     - tt
+     - 19,380/19,380
+     - 3301.9
+     - -2.3
+     - 16.7
+     - +1.6
+
+Against release 1.1 the cluster has 8 more common endpoints in setup in
+every mode, and 6 more in hold in ``func`` and 8 more in the test modes. The
+largest differences at an endpoint are those of release 1.1. The worst setup
+slack at SS falls from 68.5 to 67.5 ps in ``func``, and from 3109.3 to
+2976.8 ps in shift and capture, where it now lies at
+``u_dma.u_read.error``. The unit's own figures, which flat timing gives over
+every endpoint, are unchanged (34.8 ps setup at SS, 6.5 ps hold at FF).
+
+``make check-handoff-cases`` still ends with "every package check failed on
+its bad input". The manifest's new faults were each seen once. An untracked
+patch and a session whose log names the DEF of another build folder were
+refused on a trial package of the unit, given the ECO's folder, and the
+cluster's sessions of the first package were refused as older than the
+ECO's DEF and parasitics after the rebuild above.
+
+The shared layout loading of the model and constraints sessions
+(``scripts/load_layout.tcl``) writes the same files as the two scripts did
+before: the unit's shift model and shift constraints at SS came out byte for
+byte the same.
 
 Test-mode models
 ~~~~~~~~~~~~~~~~
@@ -605,3 +783,6 @@ Open points
 - The unit's constraints were not compared with a sign-off run of the unit.
 - The manifest names each file's log in the build folder, and the logs are not
   part of the package.
+- The manifest judges by the files' dates whether a level's layout changed
+  after a session of the package, so an ECO that is built again to the same
+  files also makes the cluster's sessions stale.

@@ -15,19 +15,38 @@ HANDOFF_ALLOW_CHANGES ?=
 OPENROAD_SINGLE_RUN ?= openroad -no_splash -exit -threads 1
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# BUILD FOLDERS
+# The cluster is handed off as ECO 1 on release 1.1, the unit as released.
+# HANDOFF_CLUSTER_BUILD=$(BUILD)/vector_cluster builds the package of release 1.1 again.
+HANDOFF_RELEASE := release 1.1
+HANDOFF_CLUSTER_BUILD ?= $(ECO_B)
+handoff_eco := $(filter $(abspath $(ECO_B)),$(abspath $(HANDOFF_CLUSTER_BUILD)))
+handoff_build_vector_unit := $(BUILD)/vector_unit
+handoff_build_vector_cluster := $(HANDOFF_CLUSTER_BUILD)
+handoff_origin_vector_unit := $(HANDOFF_RELEASE)
+handoff_origin_vector_cluster := $(if $(handoff_eco),ECO 1 on $(HANDOFF_RELEASE),$(HANDOFF_RELEASE))
+handoff_patches_vector_cluster := $(if $(handoff_eco),$(ECO_PATCHES))
+
 .PHONY: handoff handoff-package handoff-checks check-handoff-cases check-handoff-pins-vector_unit \
     check-handoff-pins-vector_cluster check-handoff-timing
 
-handoff: final-vector_cluster
+handoff: $(if $(handoff_eco),eco,final-vector_cluster)
 	$(MAKE) --no-print-directory -j $(THREADS) THREADS=1 handoff-package
 	$(MAKE) --no-print-directory handoff-checks
 
+# A level's files are made again when its build folder changes, whatever their dates.
+handoff_key = $(HANDOFF_WORK)/$(1).key
+
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_key,$(level))): $(call handoff_key,%): FORCE
+	$(PYTHON) scripts/stage_key.py $@ --value "$(abspath $(handoff_build_$*))"
+
 # Copies of the routed levels' files
-handoff_sources = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef)
+handoff_sources = $(handoff_build_$(1))/final/$(1).gds $(handoff_build_$(1))/final/$(1).v \
+    $(handoff_build_$(1))/views/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(handoff_build_$(1))/final/$(1)_$(corner).spef)
 
 define handoff_copy
-$(HANDOFF)/$(1)/$(notdir $(2)): $(2)
+$(HANDOFF)/$(1)/$(notdir $(2)): $(2) $(call handoff_key,$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -47,7 +66,7 @@ handoff_lefs_vector_cluster := $(ESTIMATE_LEFS) $(estimate_lefs_vector_cluster)
 handoff_unit_model = $(if $(filter vector_cluster,$(1)),$(HANDOFF)/vector_unit/vector_unit_$(2)_$(3).lib)
 
 define handoff_func_model
-$(HANDOFF)/$(1)/$(1)_func_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).lib
+$(HANDOFF)/$(1)/$(1)_func_$(2).lib: $(handoff_build_$(1))/views/$(1)_$(2).lib $(call handoff_key,$(1))
 	mkdir -p $$(@D)
 	sed '2s/^library ($(1)_$(2)) {$$$$/library ($(1)_func_$(2)) {/' $$< > $$@
 	grep -q '^library ($(1)_func_$(2)) {$$$$' $$@ || (echo "FAIL $$@: no library $(1)_$(2) in $$<"; rm -f $$@; exit 1)
@@ -59,12 +78,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 # writer tabulates each clock arc against load alone, at one clock slew, and its arcs from
 # the unit's clock to its outputs came out 10 to 49 ps later than flat timing.
 define handoff_model
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef constraints/$(1).sdc \
-    scripts/write_mode_model.tcl scripts/scan_hold.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(handoff_build_$(1))/final/$(1).def $(handoff_build_$(1))/final/$(1)_$(3).spef \
+    $(call handoff_key,$(1)) constraints/$(1).sdc scripts/write_mode_model.tcl scripts/load_layout.tcl \
+    scripts/scan_hold.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/models
 	CHECK_NAME="timing model $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
-	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
-	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
+	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(handoff_build_$(1))/final/$(1).def \
+	CHECK_SPEF=$(handoff_build_$(1))/final/$(1)_$(3).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
 	MODEL_LIBRARY=$(1)_$(2)_$(3) MODEL_CELL=$(1) CHECK_OUT=$$@ \
 	    $(call layout,scripts/write_mode_model.tcl,$(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
 	    || (grep -h FAIL $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; tail -5 $(HANDOFF_WORK)/models/$(1)_$(2)_$(3).log; \
@@ -78,13 +98,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_TEST_MODES),$(foreach
 # on the abstracts, one corner's libraries and parasitics, the level's constraints in that
 # mode and the tree propagated. The cluster links the unit's model of the same mode.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_$(3).spef \
-    constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl $(call handoff_unit_model,$(1),$(2),$(3)) \
-    | $(ICG_LIBS_$(3))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(handoff_build_$(1))/final/$(1).def $(handoff_build_$(1))/final/$(1)_$(3).spef \
+    $(call handoff_key,$(1)) constraints/$(1).drive.sdc constraints/$(1).sdc scripts/write_mode_sdc.tcl \
+    scripts/load_layout.tcl $(call handoff_unit_model,$(1),$(2),$(3)) | $(ICG_LIBS_$(3))
 	mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
 	CHECK_NAME="constraints $(1) $(2) $(3)" CHECK_LIBS="$(ICG_LIBS_$(3)) $(call handoff_unit_model,$(1),$(2),$(3))" \
-	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
-	CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC="constraints/$(1).drive.sdc constraints/$(1).sdc" \
+	CHECK_LEFS="$(handoff_lefs_$(1))" CHECK_DEF=$(handoff_build_$(1))/final/$(1).def \
+	CHECK_SPEF=$(handoff_build_$(1))/final/$(1)_$(3).spef CHECK_SDC="constraints/$(1).drive.sdc constraints/$(1).sdc" \
 	SIGNOFF_MODE=$(2) CHECK_OUT=$$@ CHECK_FIGURES=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).figures \
 	    $(OPENROAD_SINGLE_RUN) scripts/write_mode_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log; rm -f $$@; exit 1)
@@ -97,11 +117,14 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
     $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 # MANIFEST
-# Every file with its checksum, the session that made it and what it leaves out. It is
-# written again on every call, since the commit may change where no file does.
+# Every file with its checksum, the session that made it and what it leaves out, and each
+# level's build folder and origin. It is written again on every call, since the commit may
+# change where no file does.
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --build $(BUILD) --work $(HANDOFF_WORK) \
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --package $(HANDOFF) --work $(HANDOFF_WORK) \
 	    --levels $(HANDOFF_LEVELS) --block vector_cluster=vector_unit=4 \
+	    $(foreach level,$(HANDOFF_LEVELS),--level-build $(level)=$(handoff_build_$(level)) \
+	    --origin "$(level)=$(handoff_origin_$(level))" $(addprefix --patch $(level)=,$(handoff_patches_$(level)))) \
 	    $(if $(HANDOFF_ALLOW_CHANGES),--allow-changes) --out $@
 
 handoff-package: $(HANDOFF)/manifest.txt

@@ -57,33 +57,51 @@ def git(*words):
 
 def run_of(path, level, build, work):
     """The kind of file, its mode, the flow's file it copies, the log of the session that made it and the key
-    of that stage."""
+    of the layout stage that it comes from. A package session reads the final layout, so its key is that of
+    the final stage."""
     name = path.name
-    final = build / level / "final"
-    views = build / level / "views"
-    logs = build / level / "logs"
+    final = build / "final"
+    views = build / "views"
+    logs = build / "logs"
     if name == f"{level}.gds":
-        return "gds", "-", final / name, logs / "gds.log", build / level / "final.key"
+        return "gds", "-", final / name, logs / "gds.log", build / "final.key"
     if name == f"{level}.v":
-        return "v", "-", final / name, logs / "final.log", build / level / "final.key"
+        return "v", "-", final / name, logs / "final.log", build / "final.key"
     if name == f"{level}.lef":
-        return "lef", "-", views / name, logs / "views_ss.log", build / level / "views.key"
+        return "lef", "-", views / name, logs / "views_ss.log", build / "views.key"
     match = re.fullmatch(rf"{level}_(ss|ff|tt)\.spef", name)
     if match:
         corner = match.group(1)
-        return "spef", "-", final / name, logs / f"views_{corner}.log", build / level / "views.key"
+        return "spef", "-", final / name, logs / f"views_{corner}.log", build / "views.key"
     match = re.fullmatch(rf"{level}_func_(ss|ff|tt)\.lib", name)
     if match:
         corner = match.group(1)
         return "lib func", "func", views / f"{level}_{corner}.lib", logs / f"views_{corner}.log", \
-            build / level / "views.key"
+            build / "views.key"
     match = re.fullmatch(rf"{level}_(shift|capture)_(ss|ff|tt)\.lib", name)
     if match:
-        return "lib test", match.group(1), None, work / "models" / f"{path.stem}.log", None
+        return "lib test", match.group(1), None, work / "models" / f"{path.stem}.log", build / "final.key"
     match = re.fullmatch(rf"{level}_(func|shift|capture)_(ss|ff|tt)\.sdc", name)
     if match:
-        return "sdc", match.group(1), None, work / "sdc" / f"{path.stem}.log", None
+        return "sdc", match.group(1), None, work / "sdc" / f"{path.stem}.log", build / "final.key"
     return None, None, None, None, None
+
+
+def session_faults(path, level, build, log):
+    """Why a package session's file does not rest on the level's layout in its build folder: its log names
+    another DEF, or the DEF or the corner's parasitics are newer than the session."""
+    corner = path.stem.rsplit("_", 1)[1]
+    inputs = [build / "final" / f"{level}.def", build / "final" / f"{level}_{corner}.spef"]
+    read = re.findall(r"Reading DEF file: (\S+)", log.read_text(errors="replace"))
+    if [pathlib.Path(name).resolve() for name in read] != [inputs[0].resolve()]:
+        return [f"{path}: its session read the DEF {', '.join(read) or 'of no file'}, not {inputs[0]}"]
+    faults = []
+    for source in inputs:
+        if not source.is_file():
+            faults.append(f"{path}: no {source}")
+        elif source.stat().st_mtime > log.stat().st_mtime:
+            faults.append(f"{path}: {source} is newer than its session")
+    return faults
 
 
 def same_file(path, source):
@@ -102,26 +120,49 @@ def same_file(path, source):
 def main():
     parser = argparse.ArgumentParser(description="Checksums and origin of every file in the hand-off package")
     parser.add_argument("--package", required=True, type=pathlib.Path)
-    parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--work", required=True, type=pathlib.Path, help="folder of the package's own sessions")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--level-build", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="the build folder of a level's files")
+    parser.add_argument("--origin", action="append", default=[], metavar="LEVEL=TEXT",
+                        help="the release, or the ECO and its release, that a level's files are")
+    parser.add_argument("--patch", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a patch that the level's build applies to the committed sources")
     parser.add_argument("--block", action="append", default=[], metavar="LEVEL=BLOCK=COUNT",
                         help="a hardened block that a level's GDS must place COUNT times")
     parser.add_argument("--allow-changes", action="store_true", help="build even where the sources differ from the commit")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
-    faults = []
+    builds = dict(entry.split("=", 1) for entry in args.level_build)
+    origins = dict(entry.split("=", 1) for entry in args.origin)
+    patches = {}
+    for entry in args.patch:
+        level, patch = entry.split("=", 1)
+        patches.setdefault(level, []).append(patch)
+    for level in args.levels:
+        if level not in builds or not origins.get(level):
+            parser.error(f"no --level-build or --origin for {level}")
+
+    # SOURCES
+    # A patch that git does not track is a local change too, since the level's build reads it.
     commit = git("rev-parse", "HEAD")
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    all_patches = sorted({patch for level in patches for patch in patches[level]})
+    if all_patches:
+        changed += [line[3:] for line in git("status", "--porcelain", "--untracked-files=all", "--",
+                                             *all_patches).splitlines() if line.startswith("??")]
+    faults = [f"{level}: no patch {patch}" for level in patches for patch in patches[level]
+              if not pathlib.Path(patch).is_file()]
     if changed and not args.allow_changes:
         faults.append(f"the sources differ from commit {commit[:12]} in {', '.join(changed)}")
 
     # FILES
     rows = []
     for level in args.levels:
+        build = pathlib.Path(builds[level])
         for path in sorted((args.package / level).iterdir()):
-            kind, mode, source, log, key = run_of(path, level, args.build, args.work)
+            kind, mode, source, log, key = run_of(path, level, build, args.work)
             if kind is None:
                 faults.append(f"{path} is no file of the package")
                 continue
@@ -130,6 +171,8 @@ def main():
             if not log.is_file():
                 faults.append(f"{path}: no log {log}")
                 continue
+            if source is None:
+                faults += session_faults(path, level, build, log)
             made = datetime.datetime.fromtimestamp(log.stat().st_mtime, datetime.timezone.utc)
             stage_key = key.read_text().strip()[:16] if key is not None and key.is_file() else "-"
             notes = LEFT_OUT[kind]
@@ -162,6 +205,9 @@ def main():
         stream.write(f"commit {commit}\n")
         stream.write(f"sources {'with local changes to ' + ', '.join(changed) if changed else 'as committed'}\n")
         stream.write(f"written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S UTC')}\n")
+        for level in args.levels:
+            applied = f", with {', '.join(patches[level])} applied" if level in patches else ""
+            stream.write(f"{level} {origins[level]}, built in {builds[level]}{applied}\n")
         for line in placements:
             stream.write(f"{line}\n")
         stream.write("\nfile\tmode\tbytes\tsha256\tstep\tlog\tmade\tstage key\tleaves out\n")

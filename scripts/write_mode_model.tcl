@@ -1,31 +1,7 @@
-# LAYOUT
-# The routed level as sign-off reads it, with the one corner of the model loaded: the
-# final DEF on the abstracts, each macro and hardened block by its timing model, and that
-# corner's parasitics.
-foreach path [concat $::env(CHECK_LIBS) $::env(CHECK_LEFS) $::env(CHECK_SDC) \
-    [list $::env(CHECK_DEF) $::env(CHECK_SPEF)]] {
-    if {![file readable $path]} {
-        puts "FAIL $::env(CHECK_NAME): missing file $path"
-        exit 1
-    }
-}
-foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
-}
-foreach lef $::env(CHECK_LEFS) {
-    read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-read_spef $::env(CHECK_SPEF)
-
-# CONSTRAINTS
-# The level's own constraints in the model's mode, without driving cells, which the model
-# writer would count into every arc.
-set ::clock_tree_built 1
-foreach sdc $::env(CHECK_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+# LAYOUT AND CONSTRAINTS
+# The level's own constraints in the model's mode come without driving cells, which the
+# model writer would count into every arc.
+source [file join [file dirname [info script]] load_layout.tcl]
 
 # SHIFT
 # The kit's clock gates pass no edge once scan_en is held, so the session links copies of

@@ -1,30 +1,8 @@
-# LAYOUT
-# The routed level as sign-off reads it: the final DEF on the abstracts, each macro and
-# hardened block by its timing model, with the parasitics of the one corner loaded.
-foreach path [concat $::env(CHECK_LIBS) $::env(CHECK_LEFS) $::env(CHECK_SDC) \
-    [list $::env(CHECK_DEF) $::env(CHECK_SPEF)]] {
-    if {![file readable $path]} {
-        puts "FAIL $::env(CHECK_NAME): missing file $path"
-        exit 1
-    }
-}
-foreach lib $::env(CHECK_LIBS) {
-    read_liberty $lib
-}
-foreach lef $::env(CHECK_LEFS) {
-    read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-read_spef $::env(CHECK_SPEF)
+source [file join [file dirname [info script]] load_layout.tcl]
 
-# CONSTRAINTS
-# With the tree built, every port delay counts from the register nearest the mean clock
-# arrival, which the written file names as the delay's reference pin.
-set ::clock_tree_built 1
-foreach sdc $::env(CHECK_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+# WRITTEN CONSTRAINTS
+# The written file names the register nearest the mean clock arrival as each port delay's
+# reference pin.
 write_sdc -no_timestamp -digits 4 $::env(CHECK_OUT)
 
 # FIGURES
