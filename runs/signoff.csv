@@ -20,6 +20,27 @@ vector_cluster,setup_slack_ns,0.060232
 vector_cluster,synth_cells,19996
 vector_cluster,timed_endpoints,65874
 vector_cluster,wire_length_um,702527
+vector_cluster_eco1,bench_bank_read_pct,12.5
+vector_cluster_eco1,bench_full_load_from_ns,2337
+vector_cluster_eco1,bench_full_load_to_ns,5270
+vector_cluster_eco1,bench_idle_from_ns,1816
+vector_cluster_eco1,bench_idle_to_ns,5568
+vector_cluster_eco1,bench_int8_macs_per_cycle,32
+vector_cluster_eco1,bench_partial_load_from_ns,825
+vector_cluster_eco1,bench_partial_load_to_ns,10850
+vector_cluster_eco1,cell_area_um2,5446.75
+vector_cluster_eco1,core_area_um2,104493
+vector_cluster_eco1,die_area_um2,108018
+vector_cluster_eco1,excepted_endpoints,346
+vector_cluster_eco1,exceptions,11
+vector_cluster_eco1,hold_slack_ns,0.004863
+vector_cluster_eco1,max_delays_ns,10.938
+vector_cluster_eco1,period_ns,0.938
+vector_cluster_eco1,power_mw,314.36
+vector_cluster_eco1,setup_slack_ns,0.059956
+vector_cluster_eco1,synth_cells,20010
+vector_cluster_eco1,timed_endpoints,65898
+vector_cluster_eco1,wire_length_um,703378
 vector_unit,bench_bank_read_pct,12.5
 vector_unit,bench_full_load_from_ns,1415
 vector_unit,bench_full_load_to_ns,4316

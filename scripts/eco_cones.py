@@ -560,8 +560,8 @@ def main():
                 unsettled.append(key)
         proved = prover.equal_pairs([(old_ends[key][1], new_ends[key][1]) for key in unsettled]) if unsettled else []
         changed = sorted(changed + [key for key, equal in zip(unsettled, proved) if not equal])
-        print(f"endpoints: {len(new_ends)} in the new synthesis, {len(unsettled)} proved alike in logic of "
-              f"another structure, {len(unsettled) - sum(proved)} of them not")
+        print(f"endpoints: {len(new_ends)} in the new synthesis, {len(unsettled)} alike in simulation with "
+              f"another structure, {sum(proved)} of them proved equal")
 
         patch = Patch(new, old, routed, old_hasher, new_hasher, prover, args.prefix)
         added = sorted({key[0] for key in changed if key[0] != "port" and key[0] not in patch.routed_registers})
