@@ -280,7 +280,8 @@ checks in another partial run, all passing), against release 1.1's:
 Hold in the test modes lost 2.5 ps at the worst scan hop, from
 ``request_write`` of the APB registers to ``response_data[8]``. The two
 ``error_unit`` flops joined the clock leaf of ``error_count[7]``, which also
-clocks ``response_data[8]``, and its load rose from 11.4 to 14.9 fF, so that
-leaf's sinks are clocked 1.5 ps later, and the new cells beside the APB
-registers moved that hop's wire. The hop keeps 4.9 ps. A later ECO should
-take the new flops' clock from a leaf whose sinks have more hold margin.
+clocks ``response_data[8]``, and its load rose from 11.4 to 14.9 fF. That
+leaf's sinks are now clocked 1.5 ps later, with an edge of 14.9 ps against
+11.6, which raises the flop's hold time by 0.9 ps. The data arrival is the
+same to 0.1 ps. The hop keeps 4.9 ps. A later ECO should take new flops'
+clock from a leaf whose sinks have more hold margin.
