@@ -4,9 +4,28 @@
 # A placed level has no clock tree and only estimated parasitics, so its timing, skew and
 # power figures are placed estimates. 'make checks' runs them all and prints a summary.
 STAGE ?= placed
-CHECKS := $(BUILD)/checks/$(STAGE)
+
+# CLUSTER UNDER CHECK
+# CLUSTER_BUILD names the cluster's build, the ECO'd cluster by default on the routed
+# levels. The ECO has no placed database, so the placed checks take the released cluster.
+# An ECO'd cluster brings its own design description, patched sources and sign-off run,
+# and its results and activity go to folders of their own.
+# FINAL_ROOT may name a copy of the routed levels, to hold them still during a long run.
+FINAL_ROOT ?= $(BUILD)
+ifeq ($(STAGE),placed)
+CLUSTER_BUILD ?= $(BUILD)/vector_cluster
+else
+CLUSTER_BUILD ?= $(FINAL_ROOT)/vector_cluster_eco1
+endif
+CLUSTER_NAME := $(notdir $(patsubst %/,%,$(CLUSTER_BUILD)))
+CLUSTER_SUFFIX := $(patsubst vector_cluster%,%,$(CLUSTER_NAME))
+CLUSTER_DESIGN := designs/$(CLUSTER_NAME).json
+CLUSTER_SOURCES := $(wildcard $(addprefix $(if $(CLUSTER_SUFFIX),$(BUILD)/$(CLUSTER_NAME)/src/),\
+    rtl/*.sv tb/*.sv model/*.sv))
+
+CHECKS := $(BUILD)/checks/$(STAGE)$(CLUSTER_SUFFIX)
 RESULTS := $(CHECKS)/results
-RTL_ACTIVITY := $(BUILD)/checks/rtl
+RTL_ACTIVITY := $(BUILD)/checks/rtl$(CLUSTER_SUFFIX)
 WORKLOADS := full_load idle partial_load
 SRAM_MODELS := models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v
 CLUSTER_SDC := constraints/vector_cluster.drive.sdc constraints/vector_cluster.sdc
@@ -17,15 +36,17 @@ STA_SINGLE_RUN ?= sta -no_splash -exit -threads 1
 record = | tee $(RESULTS)/$(1).txt
 
 ifeq ($(STAGE),placed)
-netlist_of = $(BUILD)/$(1)/placed.v
+level_build = $(if $(filter vector_cluster,$(1)),$(CLUSTER_BUILD),$(BUILD)/$(1))
+netlist_of = $(call level_build,$(1))/placed.v
+def_of = $(call level_build,$(1))/placed.def
 spef_of = $(CHECKS)/$(1).spef
 STAGE_LABEL := placed estimate
 TIMING_CLOCKS := ideal
 else
-# FINAL_ROOT may name a copy of the routed levels, to hold them still during a long run.
-FINAL_ROOT ?= $(BUILD)
-netlist_of = $(FINAL_ROOT)/$(1)/final/$(1).v
-spef_of = $(FINAL_ROOT)/$(1)/final/$(1)_$(2).spef
+level_build = $(if $(filter vector_cluster,$(1)),$(CLUSTER_BUILD),$(FINAL_ROOT)/$(1))
+netlist_of = $(call level_build,$(1))/final/$(1).v
+def_of = $(call level_build,$(1))/final/$(1).def
+spef_of = $(call level_build,$(1))/final/$(1)_$(2).spef
 STAGE_LABEL := $(STAGE)
 TIMING_CLOCKS := propagated
 endif
@@ -82,7 +103,7 @@ check-scan-vector_unit check-scan-vector_cluster check-scan-vector_cluster-black
 # netlist with the unit's netlist in each unit.
 check-reset-rtl check-reset-netlist: check-reset-%: | $(RESULTS)
 	$(PYTHON) scripts/sim_files.py --out $(CHECKS)/reset_$*/files.f \
-	    $(if $(filter rtl,$*),--design designs/vector_cluster.json,$(foreach netlist,$(NETLISTS),--netlist $(netlist))) \
+	    $(if $(filter rtl,$*),--design $(CLUSTER_DESIGN),$(foreach netlist,$(NETLISTS),--netlist $(netlist))) \
 	    $(SRAM_MODELS) tests/cluster_reset_tb.sv
 	status=0; $(call simulate,$(CHECKS)/reset_$*/files.f,cluster_reset_tb,$(CHECKS)/reset_$*/sim.log,) || status=$$?; \
 	$(PYTHON) scripts/sim_verdict.py --log $(CHECKS)/reset_$*/sim.log --key RESET --status $$status \
@@ -103,11 +124,10 @@ check-slvt: | $(RESULTS)
 # window's end. WORKLOAD_PLUSARGS adds plusargs to every workload run.
 WORKLOAD_PLUSARGS ?=
 WORKLOAD_SCOPE := workload_window.bench.dut
-BENCH_SOURCES := designs/vector_cluster.json tests/workload_window.sv $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
-    $(SRAM_MODELS)
+BENCH_SOURCES := $(CLUSTER_DESIGN) tests/workload_window.sv $(CLUSTER_SOURCES) $(SRAM_MODELS)
 
 $(RTL_ACTIVITY)/files.f: $(BENCH_SOURCES)
-	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
+	$(PYTHON) scripts/sim_files.py --out $@ --design $(CLUSTER_DESIGN) --bench $(CLUSTER_DESIGN) \
 	    $(SRAM_MODELS) tests/workload_window.sv
 
 $(RTL_ACTIVITY)/%.window: $(RTL_ACTIVITY)/files.f
@@ -120,7 +140,7 @@ $(RTL_ACTIVITY)/%.saif: $(RTL_ACTIVITY)/%.window
 
 $(CHECKS)/activity/files.f: $(BENCH_SOURCES) $(NETLISTS)
 	$(PYTHON) scripts/sim_files.py --out $@ $(foreach netlist,$(NETLISTS),--netlist $(netlist)) \
-	    --bench designs/vector_cluster.json $(SRAM_MODELS) tests/workload_window.sv
+	    --bench $(CLUSTER_DESIGN) $(SRAM_MODELS) tests/workload_window.sv
 
 $(CHECKS)/activity/%.saif: $(RTL_ACTIVITY)/%.saif $(CHECKS)/activity/files.f
 	. $(RTL_ACTIVITY)/$*.window && $(call simulate_activity,$(CHECKS)/activity/files.f,workload_window,\
@@ -145,11 +165,16 @@ ESTIMATE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 estimate_lefs_vector_unit := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 estimate_lefs_vector_cluster := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/vector_unit/views/vector_unit.lef
 
-$(BUILD)/checks/placed/%.spef: $(BUILD)/%/placed.def | $(CELL_LIBS) $(MACRO_LIBS)
+ifeq ($(STAGE),placed)
+$(CHECKS)/vector_unit.spef: $(call def_of,vector_unit)
+$(CHECKS)/vector_cluster.spef: $(call def_of,vector_cluster)
+
+$(ESTIMATED_SPEF): $(CHECKS)/%.spef: | $(CELL_LIBS) $(MACRO_LIBS)
 	mkdir -p $(@D)
 	CHECK_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" CHECK_LEFS="$(ESTIMATE_LEFS) $(estimate_lefs_$*)" CHECK_DEF=$< \
 	CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_SPEF=$@ \
 	    $(OPENROAD_RUN) scripts/estimate_spef.tcl > $(@:.spef=_spef.log) 2>&1 || (tail -5 $(@:.spef=_spef.log); exit 1)
+endif
 
 # TIMING AND POWER SESSIONS
 # $(call sta_design,NAME,CORNER,LIBS,MODE,CLOCKS) sets the design of the cluster with the
@@ -184,17 +209,17 @@ check-power: $(foreach workload,$(WORKLOADS),$(CHECKS)/power/$(workload).txt) | 
 # Sign-off's static analysis of each level at full load, from the runs of 'make signoff',
 # scaled to 1.25 times the load, with the unit's own drop added in each copy.
 IR_UNIT ?= $(BUILD)/signoff/vector_unit/ir
-IR_CLUSTER ?= $(BUILD)/signoff/vector_cluster/ir
+IR_CLUSTER ?= $(BUILD)/signoff/$(CLUSTER_NAME)/ir
 
 check-ir: | $(RESULTS)
 	$(PYTHON) scripts/ir_map.py --unit-ir $(IR_UNIT) --cluster-ir $(IR_CLUSTER) \
-	    --unit-def $(FINAL_ROOT)/vector_unit/final/vector_unit.def --cluster-def $(FINAL_ROOT)/vector_cluster/final/vector_cluster.def \
+	    --unit-def $(FINAL_ROOT)/vector_unit/final/vector_unit.def --cluster-def $(CLUSTER_BUILD)/final/vector_cluster.def \
 	    --volts 0.7 --scale 1.25 --limit-pct 3 --png $(CHECKS)/ir_map.png $(call record,$@)
 
 # The map of the IR check, for the documents.
 doc/images/ir_map.png: scripts/ir_map.py
 	$(PYTHON) scripts/ir_map.py --unit-ir $(IR_UNIT) --cluster-ir $(IR_CLUSTER) \
-	    --unit-def $(BUILD)/vector_unit/final/vector_unit.def --cluster-def $(BUILD)/vector_cluster/final/vector_cluster.def \
+	    --unit-def $(BUILD)/vector_unit/final/vector_unit.def --cluster-def $(CLUSTER_BUILD)/final/vector_cluster.def \
 	    --volts 0.7 --scale 1.25 --limit-pct 3 --png $@
 
 # FLAT TIMING
