@@ -261,46 +261,19 @@ Results
 ECO 1 package
 ~~~~~~~~~~~~~
 
-We built the package of ECO 1 twice with ``make handoff THREADS=4
-HANDOFF_ALLOW_CHANGES=1`` in the working tree, and both runs give the
-figures below. The package in ``build/handoff`` is that of the second run,
-at commit ``7bec937``, which holds the ECO's patches. Its uncommitted changes
-were the package changes described here and other work in progress on the
-own checks and the ECO's records. The unit's files come from the routed unit
-of release 1.1, whose GDS has the release's SHA-256 (``60be0dd8...``), and
-the cluster's from ``build/vector_cluster_eco1``. Other runs shared the
-machine.
+The release run of release 1.2 (``runs/release_3.rst``) built the package
+of ECO 1 with ``make handoff THREADS=3`` in a clean clone of ``42241a8``, in
+47 minutes beside other runs. The manifest names the commit with the sources
+as committed, the cluster ``ECO 1 on release 1.1`` with the three patches of
+``eco/eco1`` applied, and the unit ``release 1.1``. The package has 48 files
+(685 MB). Both pin checks pass, 967 pins with 1,027 shapes on the unit and
+1,150 pins with 1,208 shapes on the cluster. In shift, every scan input of
+the cluster has a hold check, on the model and flat, four more than in
+release 1.1. The timing check passes in every mode and corner, and the model
+and flat agree within 3.6 ps at every common endpoint. Two earlier builds of
+the working tree gave the same figures.
 
-- The first run, at ``4a464fc`` with the ECO's patches and cone scripts not
-  yet committed, took 40 minutes, of which the levels took the first 9. The
-  GDS scripts of the working tree were newer than the GDS files, so the
-  unit's and the released cluster's GDS were streamed again, to the same
-  SHA-256. The ECO's cone scripts had changed, so the ECO was made again from
-  its cone step, to the same DEF, netlist and GDS as before. The package then
-  took 13 minutes and its checks 18.
-- Another run built the ECO again at the end of the first package build,
-  from the same patches, which were then committed in ``7bec937``. Just
-  after the manifest was written, it rewrote the ECO's abstract, views,
-  parasitics, DEF and GDS, each with the same content, byte for byte. The
-  first package's cluster sessions were then older than the DEF they read,
-  and the manifest step refused them.
-- The second run took 22 minutes. It wrote the cluster's files again in 6
-  minutes and kept the unit's, and its checks took 16.
-- The package has 48 files (685 MB). The manifest names the cluster ``ECO 1
-  on release 1.1``, built in ``build/vector_cluster_eco1`` with the three
-  patches of ``eco/eco1`` applied, and the unit ``release 1.1``, built in
-  ``build/vector_unit``.
-- Both pin checks pass, 967 pins with 1,027 shapes on the unit and 1,150
-  pins with 1,208 shapes on the cluster, with no fault.
-- The written constraints reproduce the slack of their sessions in every
-  mode and corner.
-- In shift, all 9,119 scan inputs of the cluster on the model and all
-  45,859 of the flat cluster have a hold check, four more than in release
-  1.1.
-- The timing check passes in every mode and corner. The model and flat agree
-  within 3.6 ps at every common endpoint.
-
-The summary of the second run:
+The summary of the release run:
 
 .. code-block:: text
 
