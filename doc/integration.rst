@@ -12,7 +12,10 @@ handed over, and how they are built, are listed in *Pipit-VCL hand-off
 package*.
 
 Figures below name the run that measured them (records in ``runs/``). The
-layouts are those of the release run ``release_1``.
+layouts are those of the release run ``release_1``. Release 1.2 hands off
+the cluster with ECO 1 (``runs/eco1_1.rst``), which keeps its ports, pins,
+outline and placement and changes only what the table of scan chains below
+shows.
 
 Outline
 -------
@@ -272,13 +275,14 @@ buffer tree of ``BUFx4`` with a fanout of at most 24.
      - the units' flops, 35 chains a unit
      - ``release_1``
    * - ``scan_in[140]`` to ``[175]``
-     - 253 to 254
-     - the top's own flops, ``pclk`` flops included
-     - ``release_1``
+     - 253 to 255
+     - the top's own flops, ``pclk`` flops included, with ECO 1's four flops
+       in four of these chains
+     - ``release_3``
    * - all 176
      - 253 to 263, spread 4.0%
      - every chain shifted through in simulation of the routed netlists
-     - ``release_1``
+     - ``release_3``
 
 A full load or unload takes 263 shift cycles, 2.63 us at 100 MHz. In shift the
 tester holds ``test_mode`` and ``scan_en`` at 1, and in capture ``test_mode`` at

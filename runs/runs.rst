@@ -198,3 +198,43 @@ measured there (a dash).
      - -
      - 0
      - 307.2 x 340.2, 33,093 own
+   * - ``eco1_1``
+     - cluster
+     - ``7bec937``
+     - ECO 1 on the released filled database to GDS, partial sign-off with ``--record``
+     - 0 (+60.0)
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 307.2 x 340.2, 33,096 own
+   * - ``release_3`` (unit)
+     - unit
+     - ``a298a0f``
+     - clean clone to GDS (same GDS as ``release_2``), whole sign-off and release bars
+     - 0 (+35.7)
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 116.5 x 163.1, 35,955
+   * - ``release_3`` (cluster)
+     - cluster
+     - ``a298a0f``
+     - clean clone to GDS (same GDS as ``release_2``), whole sign-off
+     - 0 (+60.2)
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 307.2 x 340.2, 33,093 own
+   * - ``release_3`` (ECO 1)
+     - cluster
+     - ``c0c4a6c``
+     - ECO 1 in the clean clone (same GDS as ``eco1_1``), whole sign-off and release bars
+     - 0 (+60.0)
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 307.2 x 340.2, 33,096 own
