@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check bench mutants bench-eco mutants-eco libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
+.PHONY: all ci model-check bench mutants libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -115,15 +115,8 @@ bench:
 mutants:
 	signoff run signoff/vector_cluster.toml --only mutants --out $(BUILD)/signoff/ci_mutants
 
-# The ECO's configuration on its patched copy of the sources.
-bench-eco: eco-src
-	signoff run signoff/vector_cluster_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bench_eco1
-
-mutants-eco: eco-src
-	signoff run signoff/vector_cluster_eco1.toml --only mutants --out $(BUILD)/signoff/ci_mutants_eco1
-
 # CI
-ci: model-check bench mutants bench-eco mutants-eco synth-vector_unit place-vector_unit check-floorplan-vector_unit \
+ci: model-check bench mutants synth-vector_unit place-vector_unit check-floorplan-vector_unit \
     equivalence-vector_unit early-vector_unit synth-vector_cluster early-vector_cluster
 
 # SIZING
@@ -157,14 +150,8 @@ doc/images/vector_cluster_routed.png: final-vector_cluster
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
 	    --png $@ --width 520
 
-# The ECO's cells in red among the released ones, each drawn 1.5 um larger.
-doc/images/vector_cluster_eco1_routed.png: eco
-	$(IMAGE_PYTHON) scripts/layout_image.py --def $(ECO_B)/final/vector_cluster.def $(IMAGE_LEFS) \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
-	    --mark $(ECO_B)/reports/eco_added.txt --grow 1.5 --png $@ --width 520
-
 images: doc/images/vector_unit_placed.png doc/images/vector_cluster_placed.png doc/images/vector_unit_routed.png \
-    doc/images/vector_cluster_routed.png doc/images/vector_cluster_eco1_routed.png
+    doc/images/vector_cluster_routed.png
 
 # SUPPLY SOURCES
 # Sign-off feeds the cluster's grid at its bumps, written from the routed grid.
@@ -172,66 +159,9 @@ signoff/vector_cluster.bumps.toml: final-vector_cluster scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/vector_cluster/final/vector_cluster.def \
 	    --config flow/vector_cluster/config.mk --out $@
 
-# ECO 1 ON THE RELEASED CLUSTER
-# The released RTL, model and bench stay as they are. A copy of them takes the ECO's
-# patches, and the patched RTL is synthesized as the cluster. The routed layout is the
-# released cluster's filled database with the changed cones brought in by a script
-# (eco/eco1/config.mk), followed by fill, views, the final report and the GDS.
-ECO_B := $(BUILD)/vector_cluster_eco1
-ECO_SRC := $(ECO_B)/src
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO_SOURCES := $(ECO_PATCHES)
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=vector_cluster B_SUFFIX=_eco1 \
-    RTL_DIR=$(ECO_SRC)/rtl ECO_CONFIG=eco/eco1/config.mk
-
-.PHONY: eco eco-src eco-synth eco-paths
-
-$(ECO_B)/src.key: FORCE
-	$(PYTHON) scripts/stage_key.py $@ $(sort $(wildcard rtl/* model/* tb/*)) $(ECO_PATCHES)
-
-$(ECO_SRC)/applied: $(ECO_B)/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-eco-src: $(ECO_SRC)/applied
-
-eco-synth: eco-src libs
-	$(ECO_MAKE) synth
-
-eco: eco-src libs corner-libs final-vector_cluster
-	$(ECO_MAKE) final
-
-# Setup at SS and hold at FF in func at the patch's endpoints and at the whole cluster, on
-# the released layout and on the ECO's, each with its final parasitics and the unit's views.
-ECO_PATHS := $(ECO_B)/paths
-eco_layout_released := $(BUILD)/vector_cluster/final/vector_cluster
-eco_layout_eco1 := $(ECO_B)/final/vector_cluster
-
-define eco_paths_run
-	CHECK_NAME="eco paths $(1) $(2)" CHECK_LIBS="$(LIBS_$(2)) $(BUILD)/vector_unit/views/vector_unit_$(2).lib" \
-	CHECK_NETLISTS=$(eco_layout_$(1)).v CHECK_TOP=vector_cluster CHECK_SPEF=$(eco_layout_$(1))_$(2).spef \
-	CHECK_BLOCK_SPEF= CHECK_SDC="$(CLUSTER_SDC)" SIGNOFF_MODE=func CHECK_CLOCKS=propagated \
-	CHECK_ENDPOINTS=$(ECO_PATHS)/endpoints.txt CHECK_OUT=$(ECO_PATHS)/$(1)_$(2).tsv \
-	    $(STA_RUN) scripts/eco_paths.tcl > $(ECO_PATHS)/$(1)_$(2).log 2>&1 || { tail -5 $(ECO_PATHS)/$(1)_$(2).log; exit 1; }
-
-endef
-
-eco-paths: eco
-	mkdir -p $(ECO_PATHS)
-	{ awk '$$1 == "endpoint" {print $$2 "/" $$3} $$1 == "register" {print $$2 "/SI"}' $(ECO_B)/eco/edits.txt; \
-	    sed -n 's/^eco: .* before \(.*\)$$/\1\/SI/p' $(ECO_B)/logs/12_eco.log | tr -d '\\'; } \
-	    | sed 's/\[/\\[/g; s/\]/\\]/g' > $(ECO_PATHS)/endpoints.txt
-	$(foreach layout,released eco1,$(foreach corner,ss ff,$(call eco_paths_run,$(layout),$(corner))))
-	paste $(ECO_PATHS)/released_ss.tsv $(ECO_PATHS)/eco1_ss.tsv $(ECO_PATHS)/released_ff.tsv $(ECO_PATHS)/eco1_ff.tsv \
-	    | awk -F'\t' 'BEGIN {print "endpoint\tsetup SS released\tsetup SS eco1\thold FF released\thold FF eco1"} \
-	    {print $$1 "\t" $$2 "\t" $$5 "\t" $$9 "\t" $$12}' | tee $(ECO_PATHS)/paths.tsv
-
 # SIGN-OFF
-# Every level from its sources to GDS, the ECO of the released cluster, the sign-off
-# command at each level, then the own checks on the ECO'd cluster. Every part runs even
+# Every level from its sources to GDS, the sign-off command at each level, then the own
+# checks on the final layouts. Every part runs even
 # when an earlier one fails. A level's run is made again only when the content of what it
 # judges changes: its configuration and limits, its rows in signoff/pending, the sources,
 # constraints and models, its netlists and layout, the blocks' views and whole runs, and the
@@ -239,19 +169,16 @@ eco-paths: eco
 # SIGNOFF_FLAGS adds options to every run (--record at a release).
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-SIGNOFF_LEVELS := vector_unit vector_cluster vector_cluster_eco1
+SIGNOFF_LEVELS := vector_unit vector_cluster
 SIGNOFF_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv constraints/*.sdc models/*.v))
-signoff_build = $(BUILD)/$(if $(filter vector_cluster_eco1,$(1)),vector_cluster_eco1/final/vector_cluster,$(1)/final/$(1))
+signoff_build = $(BUILD)/$(1)/final/$(1)
 signoff_synth = $(BUILD)/$(1)/synth/synth.v
-# The cluster's runs also read the unit's views, GDS and whole run; the ECO's, its patched
-# sources and the released layout that [frozen] compares with.
+# The cluster's runs also read the unit's views, GDS and whole run.
 UNIT_BLOCK_FILES = $(BUILD)/vector_unit/views/vector_unit.lef $(foreach corner,ss ff tt,\
     $(BUILD)/vector_unit/views/vector_unit_$(corner).lib) $(BUILD)/vector_unit/final/vector_unit.gds \
     $(wildcard $(BUILD)/signoff/vector_unit/report.json)
 signoff_inputs_vector_unit :=
 signoff_inputs_vector_cluster = signoff/vector_cluster.bumps.toml $(UNIT_BLOCK_FILES)
-signoff_inputs_vector_cluster_eco1 = signoff/vector_cluster.bumps.toml $(UNIT_BLOCK_FILES) $(ECO_SOURCES) \
-    $(BUILD)/vector_cluster/final/vector_cluster.def
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -269,12 +196,12 @@ signoff-$(1): $(BUILD)/signoff/$(1)/report.json
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
-signoff: final-vector_unit final-vector_cluster eco
+signoff: final-vector_unit final-vector_cluster
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks STAGE=final CLUSTER_BUILD=$(BUILD)/vector_cluster_eco1 || status=1; \
+	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
 	exit $$status
 
 # DRC COVERAGE

@@ -86,7 +86,8 @@
       "+test=bist",
       "+test=ordering",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=error_unit"
     ],
     "timescale": "1ns/1ps"
   },

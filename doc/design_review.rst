@@ -198,7 +198,7 @@ load, the clock-gating count, the idle SRAM enable check and flat timing.
        while the core runs. Found in release 1.1 by the bench of ECO 1, which
        reads ``ERROR`` in the first cycle after each reset.
      - minor
-     - ECO 1 (release 1.2) keeps both synchronizers sampling through an APB
-       reset.
+     - Both synchronizers keep sampling through an APB reset: made by ECO 1
+       in release 1.2, part of the sources from release 2.0.
      - ``test=error_unit`` (``ERROR`` read from the first cycle after
        ``presetn`` rises)

@@ -410,8 +410,8 @@ operation set the code. When several units discard an operation in the cycle
 that records the code, it holds the lowest of their numbers. With any other
 code, and while no code is held, it reads 0. It is recorded and cleared
 together with ``ERROR.code``, so a clearing write that meets a new error
-leaves both the new code and its unit. Release 1.1 and earlier have no unit
-field, and ``ID`` tells the releases apart.
+leaves both the new code and its unit. ``ID`` 0x5643_4C01 marks a cluster
+without the unit field (release 1.1 and earlier).
 
 APB registers
 -------------
@@ -438,7 +438,7 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
      - ``ID``
      - APB
      - RO
-     - 0x5643_4C02 from release 1.2 (0x5643_4C01 in release 1.1 and earlier)
+     - 0x5643_4C02
    * - 0x004
      - ``SCRATCH``
      - APB
@@ -468,7 +468,7 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
      - ``ERROR``
      - core
      - RO
-     - ``[3:0]`` code of the first error, ``[5:4]`` unit of a code 4 (from release 1.2), ``[23:16]`` error count (saturates at 255); all clear when ``IRQ_STATUS.error`` is cleared
+     - ``[3:0]`` code of the first error, ``[5:4]`` unit of a code 4, ``[23:16]`` error count (saturates at 255); all clear when ``IRQ_STATUS.error`` is cleared
    * - 0x110
      - ``DONE_TAG``
      - core
@@ -549,9 +549,8 @@ APB reset (``presetn``)
   first cycle after ``presetn`` rises waits (``pready`` low) until the APB
   logic is out of reset, then completes normally. The ``pclk`` side's view of
   the core state is kept through an APB reset, so a core-side access made then
-  completes as it would at any other time. In release 1.1 and earlier that view
-  was reset too, and a core-side access started within two ``pclk`` cycles of
-  the APB logic leaving reset completed with ``pslverr`` = 1 and read data 0.
+  completes as it would at any other time: the two synchronizers that carry
+  the core state into ``pclk`` are not reset by ``presetn``.
 
 Power
 -----

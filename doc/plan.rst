@@ -315,7 +315,7 @@ A ``UNIT_OP`` is sent once, in one cycle, to every unit in its mask when all
 their ``op_ready`` are high. Each unit queues it and runs it on its own memory.
 A unit reports completion with ``unit_done`` and a discarded illegal operation
 with ``unit_error``, and the front end turns these into command completion and
-error code 4.
+error code 4, with the lowest discarding unit's number in ``ERROR[5:4]``.
 
 Unit ports are registered on both sides of the boundary, within about 10 um of
 their pins. A ready output that is high promises room for 6 more transfers,
@@ -370,8 +370,8 @@ Events and registers
 each recorded error, and ``evt_irq`` is a level from ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. The event registers are in the core domain.
 
-APB-side registers (``ID``, ``SCRATCH``, ``CORE_STATE``) live in the ``pclk``
-domain and answer without wait states. Core-side registers are reached through
+APB-side registers (``ID`` 0x5643_4C02, ``SCRATCH``, ``CORE_STATE``) live in
+the ``pclk`` domain and answer without wait states. Core-side registers are reached through
 a request and acknowledge crossing built from ``sync_2ff`` pairs, with the
 address and data held stable across it, which costs about four ``pclk`` wait
 states. ``CORE_STATE[0]`` is the core domain's reset state passed through a
@@ -452,6 +452,9 @@ APB reset alone
   synchronized into ``pclk``.
 - The core domain runs on. Commands, DMA, broadcasts, BIST and events are not
   affected, and a core-side access in flight is abandoned.
+- The two ``sync_2ff`` that carry the core state into ``pclk`` keep sampling
+  through an APB reset, so the ``pclk`` side's view of the core state is right
+  from the first cycle after the release (*Pipit-VCL design review*, P5).
 
 The interface gives the cycle counts and what the first access after each
 reset returns.

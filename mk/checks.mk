@@ -6,16 +6,16 @@
 STAGE ?= placed
 
 # CLUSTER UNDER CHECK
-# CLUSTER_BUILD names the cluster's build, the ECO'd cluster by default on the routed
-# levels. The ECO has no placed database, so the placed checks take the released cluster.
-# An ECO'd cluster brings its own design description, patched sources and sign-off run,
-# and its results and activity go to folders of their own.
+# CLUSTER_BUILD names the cluster's build, $(BUILD)/vector_cluster by default. A cluster
+# built in a folder of another name (an ECO, vector_cluster_NAME) brings its own design
+# description, patched sources in its src folder and sign-off run, and its results and
+# activity go to folders of their own.
 # FINAL_ROOT may name a copy of the routed levels, to hold them still during a long run.
 FINAL_ROOT ?= $(BUILD)
 ifeq ($(STAGE),placed)
 CLUSTER_BUILD ?= $(BUILD)/vector_cluster
 else
-CLUSTER_BUILD ?= $(FINAL_ROOT)/vector_cluster_eco1
+CLUSTER_BUILD ?= $(FINAL_ROOT)/vector_cluster
 endif
 CLUSTER_NAME := $(notdir $(patsubst %/,%,$(CLUSTER_BUILD)))
 CLUSTER_SUFFIX := $(patsubst vector_cluster%,%,$(CLUSTER_NAME))

@@ -188,6 +188,61 @@ module model_check_tb;
     check("error cleared", model.error_count, 0);
     check("irq line cleared", model.irq_line(), 0);
     check("job numbers", model.jobs[$].number, longint'((model.jobs.size() - 1) % 4));
+
+    // UNIT OF A CODE-4 ERROR
+    check("id", ID_VALUE, 32'h5643_4C02);
+    check("error unit cleared", model.error_register_guess(), 32'h0000_0000);
+    model.command(unit_op_word0(4'b0110, dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    model.command(unit_op_word1(dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    check("error units", model.error_units, 4'b0110);
+    check("error unit guess", model.error_register_guess(), 32'h0002_0014);
+    check("read unit 1", model.error_read_matches(32'h0002_0014), 1);
+    check("read unit 2", model.error_read_matches(32'h0002_0024), 1);
+    check("read unit 0", model.error_read_matches(32'h0002_0004), 0);
+    check("read unit 3", model.error_read_matches(32'h0002_0034), 0);
+    check("read bits 7:6", model.error_read_matches(32'h0002_00D4), 0);
+    check("read other count", model.error_read_matches(32'h0003_0014), 0);
+    check("code 4 matches", model.error_code_matches(4), 1);
+    check("unit 2 matches", model.error_unit_matches(4, 2), 1);
+    check("unit 3 does not match", model.error_unit_matches(4, 3), 0);
+    model.command(64'hF000_0000_0000_0000);
+    check("read code 1", model.error_read_matches(32'h0003_0001), 1);
+    check("read code 1 with a unit", model.error_read_matches(32'h0003_0011), 0);
+    check("read code 4 beside code 1", model.error_read_matches(32'h0003_0024), 1);
+    check("code 1 with unit 0 matches", model.error_unit_matches(1, 0), 1);
+    check("code 1 with unit 1 does not match", model.error_unit_matches(1, 1), 0);
+
+    // Clear against a later error: the clear first
+    model.command(unit_op_word0(4'b1000, dot_op(KIND_DOT16, 1, 0, 0, 0, 0, 1, 4, 0, 0)));
+    model.command(unit_op_word1(dot_op(KIND_DOT16, 1, 0, 0, 0, 0, 1, 4, 0, 0)));
+    model.irq_clear_unordered(32'h2, 1);
+    check("unordered clear options", model.error_options.size(), 1);
+    check("clear first, ERROR", model.error_read_matches(32'h0001_0034), 1);
+    check("clear first, settled", model.error_options.size(), 0);
+    check("clear first, count", model.error_count, 1);
+    check("clear first, units", model.error_units, 4'b1000);
+    check("clear first, IRQ_STATUS", model.irq_status_matches(32'h2), 1);
+    check("clear first, no other order", model.error_read_matches(32'h0000_0000), 0);
+
+    // The error first
+    model.command(unit_op_word0(4'b0001, dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    model.command(unit_op_word1(dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    model.irq_clear_unordered(32'h2, 1);
+    check("error first, ERROR", model.error_read_matches(32'h0000_0000), 1);
+    check("error first, IRQ_STATUS", model.irq_status(), 32'h0);
+    check("error first, no other order", model.error_read_matches(32'h0001_0004), 0);
+
+    // IRQ_STATUS settles the order before ERROR is read
+    model.command(64'hF000_0000_0000_0000);
+    model.irq_clear_unordered(32'h2, 1);
+    check("IRQ_STATUS of either order", model.irq_status_matches(32'h2), 1);
+    check("ERROR after IRQ_STATUS", model.error_read_matches(32'h0001_0001), 1);
+    model.command(unit_op_word0(4'b0100, dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    model.command(unit_op_word1(dot_op(KIND_DOT8, 0, 0, 0, 0, 0, 1, 0, 0, 0)));
+    model.irq_clear_unordered(32'h2, 1);
+    check("IRQ_STATUS cleared", model.irq_status_matches(32'h0), 1);
+    check("ERROR after IRQ_STATUS cleared", model.error_read_matches(32'h0001_0024), 0);
+    check("ERROR cleared", model.error_read_matches(32'h0000_0000), 1);
     check("stimulus faults", model.stimulus_faults, 0);
 
     $display("model check: %0d checks, %0d failures", checks, failures);

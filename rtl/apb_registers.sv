@@ -27,7 +27,7 @@ module apb_registers (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5643_4C01;
+  localparam logic [31:0] ID_VALUE = 32'h5643_4C02;
 
   logic [31:0] scratch;
   logic        core_up;
@@ -52,12 +52,14 @@ module apb_registers (
   // SYNCHRONIZERS
   // The core counts as up once its own reset has ended, and as down as soon
   // as its reset pin falls, so that an access waiting in the crossing learns
-  // of a core reset without the core synchronizer's delay.
+  // of a core reset without the core synchronizer's delay. Both synchronizers
+  // keep sampling through an APB reset, so that a core-side access started
+  // as the APB logic leaves reset sees the core's state.
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_core_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_running),
     .q     (core_released)
   );
@@ -66,7 +68,7 @@ module apb_registers (
     .RESET_VALUE (1'b0)
   ) u_core_pin_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_reset_pin_n),
     .q     (core_pin_high)
   );

@@ -202,13 +202,17 @@ package vcl_bench_pkg;
       bit [31:0] expected;
       case (address)
         REG_STATUS:     expected = 32'h0000_0080;
-        REG_IRQ_STATUS: expected = model.irq_status();
         REG_IRQ_ENABLE: expected = {29'd0, model.irq_enable};
         REG_DONE_TAG:   expected = {16'(model.sync_count), model.done_tag};
+        REG_IRQ_STATUS: begin
+          if (!model.irq_status_matches(data))
+            fail($sformatf("IRQ_STATUS read 0x%08h, model 0x%08h", data, model.irq_status()));
+          return;
+        end
         REG_ERROR: begin
-          if (data[23:16] != 8'(model.error_count) || data[31:24] != 0 || data[15:4] != 0
-              || !model.error_code_matches(int'(data[3:0])))
-            fail($sformatf("ERROR read 0x%08h, model count %0d codes %05b", data, model.error_count, model.error_codes));
+          if (!model.error_read_matches(data))
+            fail($sformatf("ERROR read 0x%08h, model count %0d codes %05b units %04b", data, model.error_count,
+                           model.error_codes, model.error_units));
           return;
         end
         default: begin
