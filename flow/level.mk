@@ -89,7 +89,9 @@ $(eval $(call stage,4_pins,3_macros,flow/$(LEVEL)/pins.tcl,$(PIN_SETTINGS)))
 $(eval $(call stage,5_taps,4_pins,flow/taps.tcl,TAP_CELL_NAME TAP_DISTANCE MACRO_KEEP_OUT))
 $(eval $(call stage,6_grid,5_taps,flow/$(LEVEL)/grid.tcl,$(GRID_SETTINGS)))
 $(eval $(call stage,7_place,6_grid,flow/place.tcl $(PLACE_REGIONS_SCRIPT),$(PLACE_SETTINGS)))
-$(eval $(call stage,8_stitch,7_place,flow/scan_stitch.tcl,$(SCAN_SETTINGS) MACRO_KEEP_OUT TAP_CELL_NAME))
+# Spare cells join after global placement, beside the logic where a late fix is likely.
+$(eval $(call stage,7_spares,7_place,flow/spares.tcl,$(SPARE_SETTINGS)))
+$(eval $(call stage,8_stitch,7_spares,flow/scan_stitch.tcl,$(SCAN_SETTINGS) MACRO_KEEP_OUT TAP_CELL_NAME))
 
 $(B)/8_stitch.odb: export PLACED_DEF := $(B)/placed.def
 $(B)/8_stitch.odb: export PLACED_NETLIST := $(B)/placed.v

@@ -19,3 +19,14 @@ TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 # kit's other flops and latches have no place in this design.
 DONT_USE_CELLS := *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
     DFFL*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+
+# SPARE CELLS
+# The content of one spare group (flow/spares.tcl): small gates in the regular threshold
+# voltage that most of the logic uses, at drives that the DONT_USE list leaves open, plain
+# flops without scan, and one tie-high and one tie-low cell. 15 cells a group.
+export SPARE_GATES := INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+    AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 \
+    BUFx2_ASAP7_75t_R:1
+export SPARE_FLOPS := DFFHQNx1_ASAP7_75t_R:2
+export SPARE_TIES := TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+SPARE_SETTINGS := SPARE_GATES SPARE_FLOPS SPARE_TIES SPARE_GROUPS SPARE_REGIONS

@@ -61,7 +61,7 @@ OWN_CHECKS := scan-vector_unit scan-vector_cluster scan-vector_cluster-black-box
 # Parasitics that the checks estimate themselves, for a placed design alone
 ESTIMATED_SPEF := $(if $(filter placed,$(STAGE)),$(CHECKS)/vector_unit.spef $(CHECKS)/vector_cluster.spef)
 
-.PHONY: checks check-cases $(addprefix check-,$(OWN_CHECKS)) check-clock-skew
+.PHONY: checks checks-before-ir checks-ir check-cases $(addprefix check-,$(OWN_CHECKS)) check-clock-skew
 .SECONDARY: $(ESTIMATED_SPEF) $(foreach workload,$(WORKLOADS),$(RTL_ACTIVITY)/$(workload).window \
     $(RTL_ACTIVITY)/$(workload).saif $(CHECKS)/activity/$(workload).saif $(CHECKS)/power/$(workload).saif)
 
@@ -75,6 +75,19 @@ checks:
 	mkdir -p $(RESULTS)
 	$(MAKE) --no-print-directory -k -j $(THREADS) --output-sync=target THREADS=1 $(addprefix check-,$(CHECK_ORDER)) \
 	    || true
+	$(PYTHON) scripts/check_summary.py --results $(RESULTS) --stage "$(STAGE_LABEL)" $(addprefix check-,$(OWN_CHECKS))
+
+# The same in two parts, so that 'make signoff' runs the checks that read no sign-off run
+# beside the sign-off runs: checks-before-ir first, then checks-ir, which reads the runs'
+# drop and prints the summary of all.
+checks-before-ir:
+	rm -rf $(RESULTS)
+	mkdir -p $(RESULTS)
+	$(MAKE) --no-print-directory -k -j $(THREADS) --output-sync=target THREADS=1 \
+	    $(addprefix check-,$(filter-out ir,$(CHECK_ORDER))) || true
+
+checks-ir:
+	$(MAKE) --no-print-directory -k check-ir || true
 	$(PYTHON) scripts/check_summary.py --results $(RESULTS) --stage "$(STAGE_LABEL)" $(addprefix check-,$(OWN_CHECKS))
 
 $(RESULTS):
@@ -278,6 +291,12 @@ check-cases: | $(LIBS_ss) $(ICG_LIBS_ss)
 	    && $(call simulate,$(CASES)/scan/files.f,scan_shift_tb,$(CASES)/scan/sim.log,) \
 	    && $(PYTHON) scripts/scan_shift.py judge --chains $(CASES)/scan/chains.json --log $(CASES)/scan/sim.log \
 	    --label "bad case" --lengths,scan)
+	@$(call expect_failure,$(PYTHON) scripts/scan_shift.py bench --netlist tests/cases/scan_plain_flop/scan_plain.v \
+	    --top scan_plain --out $(CASES)/scan_plain && $(PYTHON) scripts/sim_files.py --out $(CASES)/scan_plain/files.f \
+	    --netlist tests/cases/scan_plain_flop/scan_plain.v $(CASES)/scan_plain/scan_shift_tb.sv \
+	    && $(call simulate,$(CASES)/scan_plain/files.f,scan_shift_tb,$(CASES)/scan_plain/sim.log,) \
+	    && $(PYTHON) scripts/scan_shift.py judge --chains $(CASES)/scan_plain/chains.json --log $(CASES)/scan_plain/sim.log \
+	    --label "bad case with a plain flop" --lengths,scan_plain)
 	@$(call expect_failure,$(PYTHON) scripts/sim_files.py --out $(CASES)/reset/files.f \
 	    tests/cases/reset_bad/vector_cluster.sv tests/cluster_reset_tb.sv \
 	    && $(call simulate,$(CASES)/reset/files.f,cluster_reset_tb,$(CASES)/reset/sim.log,) ; \

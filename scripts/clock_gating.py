@@ -34,12 +34,18 @@ def gated_flops(design):
     return flops, blocks
 
 
+def spare_flops(design):
+    return sum(1 for name, (cell, pins) in design.module.instances.items()
+               if netlist.kind_of(cell) in ("flop", "scan flop") and netlist.is_spare(name))
+
+
 def level_counts(design, levels):
     """Returns (flops, gated) of a level with its blocks, each block counted once an instance."""
     instances = design.module.instances
     flops, blocks = gated_flops(design)
-    total = sum(1 for cell, pins in instances.values() if netlist.kind_of(cell) in ("flop", "scan flop"))
-    own = (total, len(flops))
+    total = sum(1 for name, (cell, pins) in instances.items()
+                if netlist.kind_of(cell) in ("flop", "scan flop") and not netlist.is_spare(name))
+    own = (total, len(flops - {name for name in flops if netlist.is_spare(name)}))
     gated = len(flops)
     for name, (cell, pins) in instances.items():
         if cell in levels:
@@ -60,8 +66,9 @@ def main():
     try:
         modules = netlist.read(args.netlist)
         for name, module in modules.items():
-            own, whole = level_counts(netlist.Design(module, modules), levels)
-            levels[name] = {"own": own, "all": whole}
+            design = netlist.Design(module, modules)
+            own, whole = level_counts(design, levels)
+            levels[name] = {"own": own, "all": whole, "spares": spare_flops(design)}
     except netlist.NetlistError as error:
         sys.exit(f"FAIL clock gating ({args.label}): {error}")
 
@@ -74,7 +81,8 @@ def main():
             faults.append(f"{name} has no flops")
             continue
         share = 100.0 * gated / total
-        figures.append(f"{name} {share:.1f}% ({gated} of {total})")
+        spares = f", {counts['spares']} spare flops left out" if counts["spares"] else ""
+        figures.append(f"{name} {share:.1f}% ({gated} of {total}{spares})")
         if share < args.least:
             faults.append(f"{name} {share:.1f}%")
     total, gated = levels[top]["all"]
@@ -84,7 +92,8 @@ def main():
         if share < args.least:
             faults.append(f"total {share:.1f}%")
     verdict = "FAIL" if faults else "PASS"
-    print(f"{verdict} clock gating ({args.label}, at least {args.least:.0f}% of flops): {', '.join(figures)}")
+    print(f"{verdict} clock gating ({args.label}, at least {args.least:.0f}% of the function's flops; spare "
+          f"flops, clocks tied off, are left out by name): {', '.join(figures)}")
     sys.exit(1 if faults else 0)
 
 

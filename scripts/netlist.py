@@ -7,6 +7,16 @@ PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
+# Spare cells (flow/spares.tcl) stand in the layout for late metal-only fixes and take
+# part in no function. Checks of the function's flops and cells leave them out by name,
+# and say how many they left out.
+SPARE_PREFIX = "spare_"
+
+
+def is_spare(instance):
+    return clean(instance).startswith(SPARE_PREFIX)
+
+
 class NetlistError(Exception):
     pass
 

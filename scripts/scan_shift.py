@@ -82,6 +82,17 @@ def trace(design, blocks, black_boxes):
     return chains, len(flops), len(seen)
 
 
+def plain_flops(design):
+    """Returns (spare flops, other flops without scan) of a module. Spare flops are in no
+    chain by design; any other flop without scan is a fault."""
+    spares = []
+    others = []
+    for name, (cell, pins) in design.module.instances.items():
+        if netlist.kind_of(cell) == "flop":
+            (spares if netlist.is_spare(name) else others).append(name)
+    return spares, others
+
+
 def trace_all(paths, top, black_boxes):
     modules = netlist.read(paths)
     if top not in modules:
@@ -190,8 +201,9 @@ def prepare(args):
             sys.exit(f"FAIL scan shift {args.top}: no module {name} to make a black box of")
         write_black_box(modules[name], out / f"{name}_black_box.v")
     simulated, cycles = write_bench(design, chains, holds, args.clock, out / "scan_shift_tb.sv")
+    spares, others = plain_flops(design)
     expected = {"top": args.top, "flops": flops, "stitched": stitched, "cycles": cycles, "chains": chains,
-                "black_boxes": sorted(black_boxes)}
+                "black_boxes": sorted(black_boxes), "spare_flops": len(spares), "plain_flops": sorted(others)}
     (out / "chains.json").write_text(json.dumps(expected, indent=1))
     print(f"scan shift {args.top}: {len(chains)} chains traced, {len(simulated)} to simulate for {cycles} cycles")
 
@@ -235,6 +247,8 @@ def judge(args):
                           f"{chain['inversions']} inversions")
     if expected["stitched"] != expected["flops"]:
         faults.append(f"{expected['flops'] - expected['stitched']} of {expected['flops']} scan flops are on no chain")
+    for flop in expected["plain_flops"][:10]:
+        faults.append(f"{flop} is a flop without scan and not a spare")
     if not lengths:
         faults.append("no chain was simulated")
     else:
@@ -251,6 +265,9 @@ def judge(args):
         figure = "no chain simulated"
     if through_boxes:
         figure += f", {through_boxes} chains through black boxes not simulated"
+    if expected["spare_flops"]:
+        figure += (f", {expected['spare_flops']} spare flops of {expected['top']} left out (clock tied off, "
+                   f"in no chain by design)")
     if args.lengths and lengths:
         print(f"  lengths: {' '.join(str(length) for length in lengths)}")
     print(f"{'FAIL' if faults else 'PASS'} {name}: {figure}")

@@ -28,12 +28,16 @@ def main():
     for name, module in modules.items():
         own = collections.Counter()
         whole = collections.Counter()
-        for cell, pins in module.instances.values():
+        spares = 0
+        for instance, (cell, pins) in module.instances.items():
             if cell in levels:
                 whole.update(levels[cell]["all"])
                 continue
             kind = netlist.kind_of(cell)
             if kind in ("macro", "physical"):
+                continue
+            if netlist.is_spare(instance):
+                spares += 1
                 continue
             match = FLAVOUR.search(cell)
             if not match:
@@ -41,24 +45,26 @@ def main():
                 continue
             own[match.group(1)] += 1
         whole.update(own)
-        levels[name] = {"own": own, "all": whole}
+        levels[name] = {"own": own, "all": whole, "spares": spares}
 
     figures = []
-    rows = [(name, level["own"]) for name, level in levels.items()]
-    rows.append(("total", levels[list(levels)[-1]]["all"]))
-    for name, counts in rows:
+    rows = [(name, level["own"], level["spares"]) for name, level in levels.items()]
+    rows.append(("total", levels[list(levels)[-1]]["all"], 0))
+    for name, counts, spares in rows:
         cells = sum(counts.values())
         if cells == 0:
             faults.append(f"{name} has no standard cells")
             continue
         share = 100.0 * counts["SL"] / cells
-        figures.append(f"{name} {share:.1f}% ({counts['SL']} of {cells})")
+        left_out = f", {spares} spare cells left out" if spares else ""
+        figures.append(f"{name} {share:.1f}% ({counts['SL']} of {cells}{left_out})")
         if share > args.most:
             faults.append(f"{name} {share:.1f}%")
     for fault in sorted(set(faults))[:20]:
         print(f"  {fault}")
     verdict = "FAIL" if faults else "PASS"
-    print(f"{verdict} SLVT share ({args.label}, at most {args.most:.0f}% of cells): {', '.join(figures)}")
+    print(f"{verdict} SLVT share ({args.label}, at most {args.most:.0f}% of the function's cells; spare "
+          f"cells are left out by name): {', '.join(figures)}")
     sys.exit(1 if faults else 0)
 
 

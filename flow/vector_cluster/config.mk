@@ -91,6 +91,16 @@ export HOLD_BAND_DENSITY = 30
 PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT HOLD_BAND_MASTERS HOLD_BAND \
     HOLD_BAND_DENSITY MACRO_KEEP_OUT
 
+# SPARE CELLS
+# 22 groups of 15 cells, 330 cells or 1.0% of the 33,099 cells of the routed cluster of
+# release 1.1. One group for each region where a late fix is likely, the rest by the
+# regions' cell counts (flow/spares.tcl). The AXI masters are u_dma.u_read and
+# u_dma.u_write, the DMA engine the rest of u_dma.
+export SPARE_GROUPS = 22
+export SPARE_REGIONS = registers:u_apb_registers.,u_core_registers.,u_apb_bridge. \
+    frontend:u_frontend. axi_read:u_dma.u_read. axi_write:u_dma.u_write. dma:u_dma. \
+    events:u_events. broadcast:u_broadcast.
+
 # SCAN
 export SCAN_MAX_LENGTH = 275
 export SCAN_SYNC_FIRST_STAGE = *.meta*
@@ -133,8 +143,11 @@ CTS_SETTINGS := CLOCK_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_CLUS
 # from the estimate. The command data keep 30 ps, which leaves the 8 ps of the blocks
 # after that loss and about 5 ps of offset between the units' registers and the top's in
 # flat timing. The AXI read data and response keep 15 ps against their loss of up to 7 ps.
+# With the spare cells in, a setup margin of 10 left the command data's input paths at
+# +52.7 ps after routing, against +70.6 in release 1.1; a margin of 25 gave +61.0 ps with
+# hold at FF unchanged (runs/spares_1.rst).
 export ESTIMATE_FROM_RULES = 1
-export SETUP_MARGIN = 10
+export SETUP_MARGIN = 25
 export HOLD_MARGIN = 10
 export HOLD_PORT_MARGINS = cmd_data* 30 m_axi_r* 15 m_axi_b* 15
 # The scan inputs are held at 0 in func as well, and drive the units' chains across the

@@ -67,6 +67,15 @@ export LANE_REGION_DENSITY = 35
 PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT HOLD_BAND_MASTERS HOLD_BAND \
     HOLD_BAND_DENSITY MACRO_KEEP_OUT PLACE_REGIONS_SCRIPT LANE_REGION_DENSITY
 
+# SPARE CELLS
+# 24 groups of 15 cells, 360 cells or 1.0% of the 35,963 cells of the routed unit of
+# release 1.1. One group for each region where a late fix is likely, the rest by the
+# regions' cell counts (flow/spares.tcl).
+export SPARE_GROUPS = 24
+export SPARE_REGIONS = sequencer:u_sequencer.,u_operation_queue. \
+    clock_control:u_clock_control.,u_kb_receive_gate.,u_dma_receive_gate. dma_port:u_dma_port. \
+    lane0:g_lane[0]. lane1:g_lane[1]. lane2:g_lane[2]. lane3:g_lane[3].
+
 # SCAN
 export SCAN_MAX_LENGTH = 275
 export SCAN_SYNC_FIRST_STAGE = *.meta*
@@ -93,8 +102,11 @@ CTS_SETTINGS := CLOCK_WIRE_LAYER ROOT_CLOCK_GATE ROOT_GATE_OFFSET CTS_BUF_LIST C
 
 # TIMING REPAIR
 # After the tree and after global routing, margins in picoseconds. The test controls are
-# constant in every mode, and their trees are repaired with that lifted.
-export SETUP_MARGIN = 10
+# constant in every mode, and their trees are repaired with that lifted. With the spare
+# cells in, a setup margin of 10 left the lanes' multiplier paths at +23.9 ps after
+# routing, against +34.0 in release 1.1; a margin of 25 gave +47.9 ps, with hold at FF
+# +9.0 ps and 8 um2 more cells (runs/spares_1.rst).
+export SETUP_MARGIN = 25
 export HOLD_MARGIN = 10
 export TEST_CONTROL_PORTS = scan_en test_mode
 REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN
