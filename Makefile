@@ -150,8 +150,20 @@ doc/images/vector_cluster_routed.png: final-vector_cluster
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
 	    --png $@ --width 520
 
+# Each level's spare cells (flow/spares.tcl) in red among its other cells, each drawn
+# 1 um larger so that a group shows at this scale.
+doc/images/vector_unit_spares.png: final-vector_unit
+	$(IMAGE_PYTHON) scripts/layout_image.py --def $(BUILD)/vector_unit/final/vector_unit.def $(IMAGE_LEFS) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --mark $(BUILD)/vector_unit/reports/spare_cells.txt --grow 1.0 --png $@ --width 420
+
+doc/images/vector_cluster_spares.png: final-vector_cluster
+	$(IMAGE_PYTHON) scripts/layout_image.py --def $(BUILD)/vector_cluster/final/vector_cluster.def $(IMAGE_LEFS) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
+	    --mark $(BUILD)/vector_cluster/reports/spare_cells.txt --grow 1.0 --png $@ --width 520
+
 images: doc/images/vector_unit_placed.png doc/images/vector_cluster_placed.png doc/images/vector_unit_routed.png \
-    doc/images/vector_cluster_routed.png
+    doc/images/vector_cluster_routed.png doc/images/vector_unit_spares.png doc/images/vector_cluster_spares.png
 
 # SUPPLY SOURCES
 # Sign-off feeds the cluster's grid at its bumps, written from the routed grid.
@@ -196,12 +208,19 @@ signoff-$(1): $(BUILD)/signoff/$(1)/report.json
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
+# The own checks that read no sign-off run go beside the sign-off runs, THREADS sessions
+# at a time, with their output in build/checks/final/before_ir.log; the IR check and the
+# summary follow the runs.
 signoff: final-vector_unit final-vector_cluster
+	mkdir -p $(BUILD)/checks/final
 	status=0; \
+	$(MAKE) --no-print-directory checks-before-ir STAGE=final > $(BUILD)/checks/final/before_ir.log 2>&1 & checks=$$!; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
+	wait $$checks || status=1; \
+	grep -h -e "^PASS" -e "^FAIL" -e "^  " $(BUILD)/checks/final/before_ir.log || true; \
+	$(MAKE) --no-print-directory checks-ir STAGE=final || status=1; \
 	exit $$status
 
 # DRC COVERAGE

@@ -501,6 +501,8 @@ lockup latches are needed, and every chain in the cluster has 250 to 275 flops
 (under 300 and within 10% of each other). The chain counts ``SCAN_CHAINS`` and
 ``UNIT_SCAN_CHAINS`` follow from the first synthesis. Scan ports are declared
 in the RTL and tied off until stitching, and ``scan_en`` gets a buffer tree.
+The spare flops (*Spare cells*) are plain ``DFFHQN`` with their clock tied off
+and are in no chain: a fix that takes one into the function also stitches it.
 
 In ``shift`` and ``capture`` the ``pclk`` domain is clocked from ``clk``
 through ``clock_mux``, selected by ``test_mode``. Its flops join the core
@@ -729,6 +731,101 @@ The spine had to grow from 60 to 72 um. Global routing overflowed in the
 13.4 um strips between each kernel buffer's pin edge and the unit that faces
 it, where 1,841 nets met 1,932 tracks (runs ``cluster_route_1`` to
 ``cluster_route_3``). At 72 um the strips are 19.4 um wide.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late logic fix can be made
+in metal alone: the cells and fill keep their places and only wires change
+(sign-off's ``[frozen]`` kind ``base_layers``). Release 1.2 had no spares, and
+its fix (ECO 1) had to add 24 cells in every layer.
+
+A group holds 15 cells, side by side in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied to
+   * - ``INVx2``
+     - 2
+     - tie-low
+   * - ``NAND2x1``
+     - 2
+     - tie-high
+   * - ``NOR2x1``
+     - 2
+     - tie-low
+   * - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - tie-high
+   * - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - tie-low
+   * - ``BUFx2``
+     - 1
+     - tie-low
+   * - ``DFFHQNx1`` (no scan)
+     - 2
+     - tie-low, ``D`` and ``CLK``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's own constants
+
+The gates are of the regular threshold voltage that most of the logic uses,
+at drives that the barred-cell list leaves open, and every output stays open.
+Each group has its own tie cells, so every spare input lies within a few um of
+both constants and can be moved to either, or to the logic, by wiring alone.
+Gates, tie cells and tie nets are ``dont_touch``, so that repair never sizes,
+buffers or removes them. The flops are left free, since the tree builder stops
+at a ``dont_touch`` flop; with their clock tied off they are in no clock tree
+and no scan chain. Cells are named ``spare_NN_REGION_*``.
+
+About 1% of each level's cells are spares: 24 groups (360 cells) in the unit
+and 22 (330) in the cluster's own logic, against the 35,955 and 33,099 cells of
+the routed levels of release 1.1. They are placed after global placement
+(``flow/spares.tcl``), where a late fix is most likely, found from the names
+that synthesis keeps for registers and clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regions (name prefixes)
+   * - unit
+     - sequencer (``u_sequencer``, ``u_operation_queue``), clock control
+       (``u_clock_control`` and the receive gates), DMA port
+       (``u_dma_port``), each lane (``g_lane[N]``)
+   * - cluster
+     - APB and core registers (``u_apb_registers``, ``u_core_registers``,
+       ``u_apb_bridge``), command front end (``u_frontend``), AXI read and
+       write masters (``u_dma.u_read``, ``u_dma.u_write``), DMA engine (the
+       rest of ``u_dma``), events (``u_events``), broadcast engine
+       (``u_broadcast``)
+
+The rule that spreads them: every region gets one group, and the other groups
+go to the regions in proportion to their cell counts, by largest remainder, so
+that a large block of logic has spares in more places. A region's cells are
+sorted along the longer side of their bounding box and cut into slices of
+equal count, one a group, and the group stands at the cell of its slice that
+lies nearest the slice's centre of gravity, so that it sits among the logic
+and not in a gap between two parts of it. The legalizer then moves it by a few
+sites. Outlines, floorplans, macro places, pins and the power grid are those of
+release 1.1. The pictures show each level's spares in red
+(``make images``):
+
+.. image:: images/vector_unit_spares.png
+   :width: 260
+   :alt: The unit's 24 spare groups in red among its cells
+
+.. image:: images/vector_cluster_spares.png
+   :width: 320
+   :alt: The cluster's 22 spare groups in red among its own cells
+
+The own checks count the function's flops and cells: the clock-gating share,
+the SLVT share and the scan check leave spares out by name and print how many.
+The scan check fails on any flop without scan that is not a spare.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
