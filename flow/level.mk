@@ -129,7 +129,7 @@ $(eval $(call stage,11_global_route,10_detail_place,flow/global_route.tcl $(CORN
 # its own. The mode is private to that stage, so that the stages it needs are not built in it.
 ifneq ($(TEST_HOLD_MODE),)
 $(eval $(call stage,11_test_hold,11_global_route,flow/test_hold.tcl $(CORNER_INPUTS),\
-    TEST_HOLD_MODE TEST_HOLD_PORTS TEST_HOLD_CLOCK_ROOTS HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT MACRO_KEEP_OUT))
+    TEST_HOLD_MODE TEST_HOLD_PORTS TEST_HOLD_CLOCK_ROOTS TEST_HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT MACRO_KEEP_OUT))
 $(B)/11_test_hold.odb: private export SIGNOFF_MODE := $(TEST_HOLD_MODE)
 ROUTED_GLOBALLY := 11_test_hold
 else

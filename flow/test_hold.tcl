@@ -9,9 +9,10 @@ estimate_parasitics -global_routing
 # TEST MODE HOLD
 # The constraints are those of a test mode (SIGNOFF_MODE), which time paths for hold that
 # func leaves untimed: those from TEST_HOLD_PORTS, such as scan inputs that func holds at
-# 0 and resets whose synchronizers the test mode bypasses, and those into the registers
-# that func clocks from another clock, behind the clock roots TEST_HOLD_CLOCK_ROOTS.
-# Their hold is repaired on the global routes with the margin of func. Every other path
+# 0 and resets whose synchronizers the test mode bypasses, and those into and out of the
+# registers that func clocks from another clock, behind the clock roots
+# TEST_HOLD_CLOCK_ROOTS.
+# Their hold is repaired on the global routes to TEST_HOLD_MARGIN. Every other path
 # is func's to repair: timed here, where setup is relaxed, its hold cells would land on
 # paths that func needs for setup, so this session leaves it out of the hold repair.
 set registers {}
@@ -51,8 +52,8 @@ foreach port [all_inputs] {
         lappend other_inputs $port
     }
 }
-puts "test mode hold: paths from [llength $test_ports] ports and into [dict size $behind] registers"
-set_false_path -hold -from [all_registers] -to $other_registers
+puts "test mode hold: paths from [llength $test_ports] ports and into and out of [dict size $behind] registers"
+set_false_path -hold -from $other_registers -to $other_registers
 set_false_path -hold -from $other_inputs -to $other_registers
 set_false_path -hold -to [all_outputs]
 foreach corner {slow fast} {
@@ -62,7 +63,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) -skip_pin_swap
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_test_hold.rpt

@@ -156,12 +156,18 @@ export TEST_CONTROL_PORTS = scan_en test_mode scan_in*
 REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_PORT_MARGINS ESTIMATE_FROM_RULES
 
 # Shift and capture time for hold what func leaves untimed: the scan inputs into the first
-# flop of each chain, the resets, whose synchronizers are bypassed, and every path into
-# the APB registers, which the clock multiplexer puts on clk. The hold of these paths is
-# repaired once more on the global routes with the shift constraints.
+# flop of each chain, the resets, whose synchronizers are bypassed, and every path into or
+# out of the APB registers, which the clock multiplexer puts on clk. The hold of these
+# paths is repaired once more on the global routes with the shift constraints.
 export TEST_HOLD_MODE = shift
 export TEST_HOLD_PORTS = scan_in* rst_n presetn
 export TEST_HOLD_CLOCK_ROOTS = u_apb_clock_mux.u_mux
+# From the global routes to sign-off these paths lost 11 ps at FF in the first layout
+# with spares (+12.3 ps at the stage, +1.3 ps in sign-off's shift and capture), against
+# 3 ps in release 1.1 (+10.2, +7.4). They are repaired to 20 ps (runs/spares_1.rst). The
+# paths out of the APB registers into clk's were left to func until then, which leaves
+# them untimed.
+export TEST_HOLD_MARGIN = 20
 
 # GLOBAL ROUTE
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
