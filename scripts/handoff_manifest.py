@@ -147,7 +147,10 @@ def main():
     # SOURCES
     # A patch that git does not track is a local change too, since the level's build reads it.
     commit = git("rev-parse", "HEAD")
-    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    # The run records in runs/ are no input of any build: a release run renews
+    # runs/signoff.csv (sign-off's --record) before the package is made.
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
+               if not line[3:].startswith("runs/")]
     all_patches = sorted({patch for level in patches for patch in patches[level]})
     if all_patches:
         changed += [line[3:] for line in git("status", "--porcelain", "--untracked-files=all", "--",
