@@ -196,7 +196,7 @@ signoff_inputs_vector_cluster = signoff/vector_cluster.bumps.toml $(UNIT_BLOCK_F
 
 define signoff_level
 $(BUILD)/signoff/$(1).key: FORCE
-	$(PYTHON) scripts/stage_key.py $$@ --value "$$$$(signoff --version 2>&1)" --value "$(SIGNOFF_FLAGS)" \
+	$(PYTHON) scripts/stage_key.py $$@ --value "$$$$(signoff --version 2>&1)" --value="$(SIGNOFF_FLAGS)" \
 	    --value "$$$$(grep -E '^$(1):' signoff/pending || true)" signoff/$(1).toml signoff/$(1).limits.toml \
 	    designs/$(1).json $(SIGNOFF_SOURCES) $(call signoff_synth,$(1)) $(addprefix $(call signoff_build,$(1)),.def .gds) \
 	    $$(signoff_inputs_$(1))
