@@ -8,29 +8,26 @@ stream in, and the unit that the cluster's netlist, parasitics and GDS refer
 to. Ports, clocks and budgets are described in *Pipit-VCL integration notes*,
 and the package carries the views that those notes list.
 
-The package now carries the cluster as ECO 1 on release 1.1 and the unit as
-released. ECO 1 changes the top alone, so every file of the cluster comes
-from the ECO's build and every file of the unit is that of release 1.1.
+The package carries both levels as built from the sources of release 2.0,
+which hold ECO 1 of release 1.2 and the spare cells of both levels.
 
 Building the package
 --------------------
 
-``make THREADS=4 handoff`` builds both levels to GDS and ECO 1 on the
-released cluster (``make eco``) if they are not built yet, fills
-``build/handoff`` and then checks the package from its own files. Every
-session of the package runs on one thread, ``THREADS`` side by side. On four
-threads the package of release 1.1 took 10 minutes after the levels were
-routed, and its checks 13 minutes (Results).
+``make THREADS=4 handoff`` builds both levels to GDS if they are not built
+yet, fills ``build/handoff`` and then checks the package from its own files.
+Every session of the package runs on one thread, ``THREADS`` side by side.
+On four threads the package of release 1.1 took 10 minutes after the levels
+were routed, and its checks 13 minutes (Results).
 
-The cluster's files are taken from ``HANDOFF_CLUSTER_BUILD``, which is
-``build/vector_cluster_eco1`` by default: the GDS, netlist, parasitics,
-abstract and ``func`` views are copied from there, and the package's own
-sessions of the cluster read its final DEF and parasitics. The unit's files
-always come from ``build/vector_unit``. ``make handoff
-HANDOFF_CLUSTER_BUILD=build/vector_cluster`` builds the package of release
-1.1 again, after ``make final-vector_cluster`` instead of ``make eco``. The
-package keeps the build folder of each level in ``build/handoff_work``, and
-every file of a level is made again when its folder changes.
+Each level's files come from its build folder, ``build/vector_unit`` and
+``build/vector_cluster`` (``handoff_build_LEVEL`` in ``mk/handoff.mk``): the
+GDS, netlist, parasitics, abstract and ``func`` views are copied from there,
+and the package's own sessions read the level's final DEF and parasitics. A
+later ECO names its own cluster build folder, origin and patches there, as
+release 1.2 did for ECO 1. The package keeps the build folder of each level
+in ``build/handoff_work``, and every file of a level is made again when its
+folder changes.
 
 The package is meant to leave the project only from committed sources. The
 manifest step therefore fails when tracked files differ from the commit.
@@ -62,9 +59,9 @@ Each level has a folder of its own, ``build/handoff/LEVEL``, and
      - constraints of ``func``, ``shift`` and ``capture`` at each corner, as the routed level was timed
 
 The manifest gives the commit and, for each level, its origin and build
-folder: ``vector_cluster ECO 1 on release 1.1, built in
-build/vector_cluster_eco1``, with the ECO's patches in ``eco/eco1``, and
-``vector_unit release 1.1, built in build/vector_unit``. For each file it
+folder: ``vector_cluster release 2.0, built in build/vector_cluster`` and
+``vector_unit release 2.0, built in build/vector_unit``, with an ECO's
+patches where a level has them. For each file it
 gives its mode where it has one, its size, its SHA-256, the step and the log
 of the session that made it, the time of that log, the key of the layout
 stage that the file comes from and what the view leaves out. The package's
@@ -76,11 +73,13 @@ The manifest step fails in these cases:
 - a copied file differs from the flow's file in the level's build folder
 - the log of a package session names another DEF than the level's final DEF
   in that folder, or the DEF or the corner's parasitics are newer than the
-  log, as when the ECO is built again during a package build
+  log, as when a level is built again during a package build
 - the cluster's GDS does not place exactly four unit copies, or the unit
   cell is empty
-- tracked files differ from the commit, or a patch of the ECO is not
-  tracked, unless ``HANDOFF_ALLOW_CHANGES`` is set
+- tracked files outside ``runs/`` differ from the commit, or a patch of an
+  ECO is not tracked, unless ``HANDOFF_ALLOW_CHANGES`` is set. The run
+  records in ``runs/`` are no input of any build, and a release run renews
+  ``runs/signoff.csv`` before the package is made.
 
 Constraints
 -----------

@@ -117,6 +117,9 @@ took 3 min 40 s, and detailed routing ended with no violation.
    :width: 420
    :alt: The ECO's cells in red among the released cells of the cluster
 
+The picture was made by ``make images`` at ``42241a8``, whose Makefile held
+its target; the target left with the ECO when ECO 1 joined the sources.
+
 Most of the new cells sit in the west channel beside the APB registers, and
 the rest near the core registers in the spine.
 
