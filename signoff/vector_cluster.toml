@@ -119,6 +119,17 @@ from = ["rst_n"]
 to = ["u_apb_registers.u_core_pin_sync.meta", "u_core_reset.u_sync.meta"]
 reason = "core reset pin into the core reset synchronizer, and into the pclk synchronizer that tells the APB side the core is in reset"
 
+# The test-mode multiplexer of the core reset (reset_synchronizer: test_mode ? rst_n : synced)
+# is synthesized as one OA222 cell, (!test_mode | rst_n) & (test_mode | synced) & (rst_n | synced).
+# func holds test_mode at 0, which leaves synced & (rst_n | synced) = synced, but the case
+# analysis does not cut the consensus term (rst_n | synced), so the raw pin appears to reach
+# every register that the core reset clears, and the pclk synchronizer u_core_sync.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "only through the consensus term (rst_n | synced) of the core reset's test-mode multiplexer, mapped as one OA222 cell; with test_mode at 0 the cell's output is synced & (rst_n | synced) = synced, the synchronized reset, whatever rst_n does"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_sync.q"]
