@@ -426,6 +426,16 @@ flops have no asynchronous reset, so every flop uses a synchronous reset, and
 both clocks run during reset. In ``shift`` and ``capture`` the reset
 synchronizers are bypassed by ``test_mode``.
 
+Synthesis maps the core reset's bypass multiplexer (``test_mode ? rst_n :
+synced``) to one OA222 cell, ``(!test_mode | rst_n) & (test_mode | synced) &
+(rst_n | synced)``. In ``func``, with ``test_mode`` at 0, that is ``synced``
+alone, but the third term still ties ``rst_n`` to the cell, so sign-off's
+crossing search, which cuts paths only by the case analysis, sees the raw pin
+reach every register that the core reset clears. The sign-off configuration
+lists these crossings with the cell's function as the reason, and they are
+taken on that reason without a structural check. A multiplexer mapped without
+the consensus term would let the search cut them.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
