@@ -279,6 +279,10 @@ case_design = CHECK_LIBS="$(LIBS_ss)" CHECK_NETLISTS="$(addprefix tests/cases/hi
     CHECK_TOP=hier_top CHECK_SPEF=tests/cases/hierarchy_bad/hier_top.spef CHECK_SDC=tests/cases/hierarchy_bad/clock.sdc \
     CHECK_BLOCK_SPEF=hier_block=tests/cases/hierarchy_bad/$(1) SIGNOFF_MODE=func CHECK_CLOCKS=propagated
 
+skew_case = CHECK_LIBS="$(LIBS_ss)" CHECK_NETLISTS=tests/cases/skew_unclocked/$(1) CHECK_TOP=skew_top \
+    CHECK_SPEF=tests/cases/skew_unclocked/skew_top.spef CHECK_BLOCK_SPEF= CHECK_SDC=tests/cases/hierarchy_bad/clock.sdc \
+    SIGNOFF_MODE=func CHECK_CLOCKS=propagated
+
 shift_case = CHECK_LIBS="$(1)" CHECK_NETLISTS=tests/cases/shift_bad/gated.v CHECK_TOP=gated \
     CHECK_SPEF=tests/cases/shift_bad/gated.spef CHECK_BLOCK_SPEF= CHECK_SDC=tests/cases/shift_bad/shift.sdc \
     SIGNOFF_MODE=shift CHECK_CLOCKS=propagated CHECK_CORNER=ss CHECK_UNIT_SRAMS=
@@ -322,6 +326,12 @@ check-cases: | $(LIBS_ss) $(ICG_LIBS_ss)
 	    CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew)
 	@$(call expect_failure,$(call case_design,missing.spef) CHECK_NAME="clock skew (bad case without parasitics)" \
 	    CHECK_CLOCK=clk CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew_missing)
+	@$(call expect_failure,$(call skew_case,skew_top.v) CHECK_NAME="clock skew (bad case with an unclocked flop)" \
+	    CHECK_CLOCK=clk CHECK_LIMIT=100 CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl,clock_skew_unclocked)
+	@$(call skew_case,skew_good.v) CHECK_NAME="clock skew (spare flop case)" CHECK_CLOCK=clk CHECK_LIMIT=100 \
+	    CHECK_BLOCK_LIMIT=80 $(STA_RUN) scripts/clock_skew.tcl > $(CASES)/clock_skew_spare.log 2>&1 \
+	    && grep -h "^PASS .*, 1 spare flops left out" $(CASES)/clock_skew_spare.log \
+	    || { echo "clock skew did not pass the spare flop case with its spare left out"; exit 1; }
 	@$(call expect_failure,$(PYTHON) scripts/ir_map.py --unit-ir tests/cases/ir_bad/unit --cluster-ir tests/cases/ir_bad/cluster \
 	    --unit-def tests/cases/ir_bad/unit.def --cluster-def tests/cases/ir_bad/cluster.def --unit-master block \
 	    --volts 0.7 --scale 1.25 --limit-pct 3,ir)

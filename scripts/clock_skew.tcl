@@ -5,12 +5,26 @@ set_propagated_clock [all_clocks]
 # CLOCK ARRIVALS
 # Late arrival of the rising edge of the clock at every flop that it alone reaches, grouped
 # by block instance. SRAM clock pins are left out, because their clocks may be moved on
-# purpose for hold.
+# purpose for hold. Spare flops (instances named spare_*, in a block too) have their clock
+# pins tied off and are no part of the function, so they are left out by name and counted.
+# Any other flop that no clock reaches fails the check.
 set arrivals {}
+set spares 0
+set unclocked {}
 foreach pattern {SDF* DFF*} {
     foreach flop [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern"] {
-        set pin [get_pins [get_full_name $flop]/CLK]
-        if {[get_full_name [get_property $pin clocks]] ne $::env(CHECK_CLOCK)} {
+        set name [get_full_name $flop]
+        if {[string match spare_* [lindex [split $name /] end]]} {
+            incr spares
+            continue
+        }
+        set pin [get_pins $name/CLK]
+        set clocks [get_property $pin clocks]
+        if {$clocks eq ""} {
+            lappend unclocked $name
+            continue
+        }
+        if {[get_full_name $clocks] ne $::env(CHECK_CLOCK)} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
@@ -21,6 +35,11 @@ foreach pattern {SDF* DFF*} {
         set group [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
         dict lappend arrivals $group $arrival
     }
+}
+if {[llength $unclocked] > 0} {
+    puts "FAIL $::check_name: [llength $unclocked] flops that are no spares have no clock, such as\
+        [lrange $unclocked 0 2]"
+    exit 1
 }
 if {[dict size $arrivals] == 0} {
     puts "FAIL $::check_name: no flop is reached by $::env(CHECK_CLOCK)"
@@ -51,6 +70,7 @@ if {$skew > $::env(CHECK_LIMIT)} {
     incr faults
 }
 set verdict [expr {$faults ? "FAIL" : "PASS"}]
+set left_out [expr {$spares ? ", $spares spare flops left out (clocks tied off)" : ""}]
 puts "$verdict $::check_name: [join $figures {, }], limits $::env(CHECK_BLOCK_LIMIT) ps in a block and\
-    $::env(CHECK_LIMIT) ps in all"
+    $::env(CHECK_LIMIT) ps in all$left_out"
 exit [expr {$faults ? 1 : 0}]
