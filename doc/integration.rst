@@ -12,10 +12,11 @@ handed over, and how they are built, are listed in *Pipit-VCL hand-off
 package*.
 
 Figures below name the run that measured them (records in ``runs/``). The
-layouts are those of the release run ``release_1``. Release 1.2 hands off
-the cluster with ECO 1 (``runs/eco1_1.rst``), which keeps its ports, pins,
-outline and placement and changes only what the table of scan chains below
-shows.
+layouts are those of release 2.0, the release run ``release_4``: both levels
+laid out again from sources that hold ECO 1 of release 1.2, with spare cells,
+and with the outline, pins, macro places and grid of ``release_1``. A figure
+that names an earlier run comes from a part of the layout that release 2.0
+did not change.
 
 Outline
 -------
@@ -246,11 +247,11 @@ sit 17 to 19 ps before the top's at SS (``cluster_route_5``). Both pass.
      - Value
      - Run
    * - worst setup slack at SS, func, sign-off of the cluster
-     - +60.2 ps (``cmd_data[15]``)
-     - ``release_1``
+     - +61.0 ps (``cmd_data[9]``)
+     - ``release_4``
    * - worst hold at FF, flat, every mode
-     - +6.5 ps (inside a unit)
-     - ``release_1``
+     - +9.5 ps
+     - ``release_4``
    * - command port hold at FF, func, flat
      - +17.7 ps
      - ``cluster_route_5``
@@ -273,16 +274,19 @@ buffer tree of ``BUFx4`` with a fanout of at most 24.
    * - ``scan_in[0]`` to ``[139]``
      - 262 to 263
      - the units' flops, 35 chains a unit
-     - ``release_1``
+     - ``release_4``
    * - ``scan_in[140]`` to ``[175]``
-     - 253 to 255
-     - the top's own flops, ``pclk`` flops included, with ECO 1's four flops
-       in four of these chains
-     - ``release_3``
+     - 253 to 254
+     - the top's own flops, ``pclk`` flops included
+     - ``release_4``
    * - all 176
      - 253 to 263, spread 4.0%
      - every chain shifted through in simulation of the routed netlists
-     - ``release_3``
+     - ``release_4``
+
+The spare flops (48 in each unit, 44 at the top) are in no chain: they are
+plain flops without scan, with their clock and data pins tied low. A later
+fix that uses one connects its clock, and that flop stays outside the chains.
 
 A full load or unload takes 263 shift cycles, 2.63 us at 100 MHz. In shift the
 tester holds ``test_mode`` and ``scan_en`` at 1, and in capture ``test_mode`` at

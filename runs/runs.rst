@@ -238,3 +238,43 @@ measured there (a dash).
      - -
      - 0
      - 307.2 x 340.2, 33,096 own
+   * - ``spares_1`` (unit)
+     - unit
+     - ``8d14880``
+     - spare groups after global placement, setup margin 25, to GDS (flow figures)
+     - 0 (+40.4)
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 116.5 x 163.1, 36,293
+   * - ``spares_1`` (cluster)
+     - cluster
+     - ``ad37e18``
+     - spare groups, test-mode hold repaired to 20 ps, to GDS (flow figures; sign-off slack item: +61.0, hold +9.5 in every mode)
+     - 0 (+62.4)
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 307.2 x 340.2, 33,470 own
+   * - ``release_4`` (unit)
+     - unit
+     - ``6c115a4``
+     - clean clone to GDS (same GDS as ``spares_1``), whole sign-off and release bars
+     - 0 (+44.1)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 116.5 x 163.1, 36,293
+   * - ``release_4`` (cluster)
+     - cluster
+     - ``6c115a4``
+     - clean clone to GDS (same GDS as ``spares_1``), whole sign-off and release bars
+     - 0 (+61.0)
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 307.2 x 340.2, 33,470 own

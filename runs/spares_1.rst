@@ -39,7 +39,8 @@ theirs; over the routed levels the 360 and 330 spares are 1.0% of the unit's
 unit and 38.2 um² in the cluster (``build/LEVEL/reports/spare_cells.txt``
 with the cells' LEF sizes), 0.22% and 0.04% of the cores, so the routed
 utilization is 52.70% with spares and 52.48% without in the unit, and 84.52%
-and 84.48% in the cluster (cells and macros over the core). Outlines, macro
+and 84.48% in the cluster (cells and macros over the core; the final cluster
+below, with 50 more cells, has 84.52% and 84.49%). Outlines, macro
 places, pins and the grid are unchanged, since no stage before ``7_spares``
 changed.
 
