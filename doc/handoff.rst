@@ -257,6 +257,28 @@ cell, where its pins are drawn.
 Results
 -------
 
+Release 2.0 package
+~~~~~~~~~~~~~~~~~~~
+
+The release run of release 2.0 (``runs/release_4.rst``) built the package
+with ``make handoff THREADS=3`` in a clean clone of ``6c115a4``, after
+``make signoff`` and beside the cluster's release bars: 10 minutes for the
+package and 11 for its checks. The manifest names the commit with the
+sources as committed, and both levels as ``release 2.0``. The package has 48
+files (685 MB), and its GDS files carry the hashes of the release run. Both
+pin checks pass, 967 pins with 1,027 shapes on the unit and 1,150 pins with
+1,208 shapes on the cluster, as before, since the spares changed no pin. The
+timing check passes in every mode and corner; the model and flat timing give
+the same worst slack at their common endpoints, and agree within 2.7 ps in
+setup and 2.4 ps in hold at every common endpoint.
+
+.. code-block:: text
+
+   PASS  check-handoff-pins-vector_unit LEF pins against GDS (vector_unit): 967 pins, 1027 shapes ..., 0 faults
+   PASS  check-handoff-pins-vector_cluster LEF pins against GDS (vector_cluster): 1150 pins, 1208 shapes ..., 0 faults
+   PASS  check-handoff-timing         model against flat timing (vector_cluster on vector_unit's model): 9 modes and corners, slack in ps, model less flat within 10.0 ps
+   3 of 3 checks passed
+
 ECO 1 package
 ~~~~~~~~~~~~~
 
