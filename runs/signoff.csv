@@ -1,25 +1,25 @@
 name,figure,value
 vector_cluster,bench_bank_read_pct,12.5
-vector_cluster,bench_full_load_from_ns,2372
-vector_cluster,bench_full_load_to_ns,5305
-vector_cluster,bench_idle_from_ns,1846
-vector_cluster,bench_idle_to_ns,5598
+vector_cluster,bench_full_load_from_ns,2337
+vector_cluster,bench_full_load_to_ns,5270
+vector_cluster,bench_idle_from_ns,1816
+vector_cluster,bench_idle_to_ns,5568
 vector_cluster,bench_int8_macs_per_cycle,32
-vector_cluster,bench_partial_load_from_ns,855
-vector_cluster,bench_partial_load_to_ns,10880
-vector_cluster,cell_area_um2,5445.12
+vector_cluster,bench_partial_load_from_ns,825
+vector_cluster,bench_partial_load_to_ns,10850
+vector_cluster,cell_area_um2,5410.27
 vector_cluster,core_area_um2,104493
 vector_cluster,die_area_um2,108018
-vector_cluster,excepted_endpoints,342
+vector_cluster,excepted_endpoints,2360
 vector_cluster,exceptions,11
-vector_cluster,hold_slack_ns,0.007374
+vector_cluster,hold_slack_ns,0.009497
 vector_cluster,max_delays_ns,10.938
 vector_cluster,period_ns,0.938
-vector_cluster,power_mw,314.306
-vector_cluster,setup_slack_ns,0.060232
-vector_cluster,synth_cells,19996
-vector_cluster,timed_endpoints,65874
-vector_cluster,wire_length_um,702527
+vector_cluster,power_mw,314.049
+vector_cluster,setup_slack_ns,0.060988
+vector_cluster,synth_cells,20010
+vector_cluster,timed_endpoints,65899
+vector_cluster,wire_length_um,701222
 vector_cluster_eco1,bench_bank_read_pct,12.5
 vector_cluster_eco1,bench_full_load_from_ns,2337
 vector_cluster_eco1,bench_full_load_to_ns,5270
@@ -45,15 +45,15 @@ vector_unit,bench_bank_read_pct,12.5
 vector_unit,bench_full_load_from_ns,1415
 vector_unit,bench_full_load_to_ns,4316
 vector_unit,bench_int8_macs_per_cycle,8
-vector_unit,cell_area_um2,6137.8
+vector_unit,cell_area_um2,6176.58
 vector_unit,core_area_um2,18995.2
 vector_unit,die_area_um2,19298.3
 vector_unit,excepted_endpoints,0
 vector_unit,exceptions,2
-vector_unit,hold_slack_ns,0.006182
+vector_unit,hold_slack_ns,0.008996
 vector_unit,period_ns,0.938
-vector_unit,power_mw,71.7341
-vector_unit,setup_slack_ns,0.035737
+vector_unit,power_mw,71.7101
+vector_unit,setup_slack_ns,0.04413
 vector_unit,synth_cells,27700
 vector_unit,timed_endpoints,58104
-vector_unit,wire_length_um,345375
+vector_unit,wire_length_um,345539
