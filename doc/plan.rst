@@ -834,8 +834,10 @@ release 1.1. The pictures show each level's spares in red
    :alt: The cluster's 22 spare groups in red among its own cells
 
 The own checks count the function's flops and cells: the clock-gating share,
-the SLVT share and the scan check leave spares out by name and print how many.
-The scan check fails on any flop without scan that is not a spare.
+the SLVT share, the scan check and the clock skew check leave spares out by
+name and print how many. The scan check fails on any flop without scan that
+is not a spare, and the skew check on any flop without a clock that is not a
+spare.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

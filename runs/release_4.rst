@@ -289,4 +289,20 @@ modes.
 CI
 --
 
-The CI rehearsal follows.
+``.ci/run`` ran in a clean clone of ``8398397`` (the release commit with
+this record's first part and the skew fix) with an empty HOME, on a quiet
+machine (load average 0.1 at the start, nothing else running), and passed
+in 423 s (7 min): the model checks, the cluster's design, bench and
+coverage items (16 of 16 bench items, 25 s), its mutants (27 of 30, 18 of 20
+in control, 222 s), the unit through global placement with its floorplan
+check and equivalence proof (EQUIVALENT), and the early sign-off of both
+levels. Release 1.1's rehearsal took 886 s, with 327 s of mutants; release
+1.2's added the ECO's bench and mutants, which have left. The clone lay
+outside the project's folder, so sign-off found no lock to compare and
+printed the lock item as not applicable; the release run's clone compared
+it (``PASS lock 3 of 3``).
+
+A first rehearsal, started with every environment variable cleared, stopped
+after 285 s at the Liberty copies: ``FLOW_HOME``, which the machine's tool
+set-up defines and which gives the kit's folder, was unset. CI keeps the
+machine's environment apart from HOME, and the second rehearsal did so.
