@@ -162,16 +162,18 @@ doc/images/vector_cluster_spares.png: final-vector_cluster
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
 	    --mark $(BUILD)/vector_cluster/reports/spare_cells.txt --grow 1.0 --png $@ --width 520
 
-# The spare gates that ECO 2 uses in blue, among the cluster's other spare cells in red.
-doc/images/vector_cluster_eco2_spares.png: eco
-	$(IMAGE_PYTHON) scripts/layout_image.py --def $(ECO_B)/final/vector_cluster.def $(IMAGE_LEFS) \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
-	    --mark $(BUILD)/vector_cluster/reports/spare_cells.txt --second $(ECO_B)/reports/eco_spares_used.txt \
-	    --grow 1.0 --png $@ --width 520
+# The spare gates that an ECO uses in blue, among the cluster's other spare cells in red.
+define eco_image
+doc/images/vector_cluster_$(1)_spares.png: eco-$(1)
+	$$(IMAGE_PYTHON) scripts/layout_image.py --def $(BUILD)/vector_cluster_$(1)/final/vector_cluster.def $$(IMAGE_LEFS) \
+	    --lef $$(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(BUILD)/vector_unit/views/vector_unit.lef \
+	    --mark $(BUILD)/vector_cluster/reports/spare_cells.txt \
+	    --second $(BUILD)/vector_cluster_$(1)/reports/eco_spares_used.txt --grow 1.0 --png $$@ --width 520
+endef
 
 images: doc/images/vector_unit_placed.png doc/images/vector_cluster_placed.png doc/images/vector_unit_routed.png \
     doc/images/vector_cluster_routed.png doc/images/vector_unit_spares.png doc/images/vector_cluster_spares.png \
-    doc/images/vector_cluster_eco2_spares.png
+    $(foreach eco,$(ECOS),doc/images/vector_cluster_$(eco)_spares.png)
 
 # SUPPLY SOURCES
 # Sign-off feeds the cluster's grid at its bumps, written from the routed grid.
@@ -179,39 +181,60 @@ signoff/vector_cluster.bumps.toml: final-vector_cluster scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/vector_cluster/final/vector_cluster.def \
 	    --config flow/vector_cluster/config.mk --out $@
 
-# ECO 2 ON RELEASE 2.0'S CLUSTER
-# The sources stay release 2.0's. A copy of them takes the ECO's patches, and the patched
-# RTL is synthesized as the cluster for the equivalence proof. The layout is release 2.0's
-# filled cluster with the change mapped onto its spare gates in metal alone
-# (eco/eco2/config.mk), followed by fill, views, the final report and the GDS.
-ECO_NAME := eco2
-ECO_B := $(BUILD)/vector_cluster_$(ECO_NAME)
+# ECOS ON THE RELEASED CLUSTER
+# The sources stay release 2.0's. Each ECO's copy of them takes its own patches after those
+# of every ECO before it, and the patched RTL is synthesized as the cluster for the
+# equivalence proof. Its layout is the filled cluster of the ECO before it (release 2.0's
+# for the first) with the change mapped onto the spare gates in metal alone
+# (eco/NAME/config.mk), followed by fill, views, the final report and the GDS. The last
+# ECO of the list is the cluster that sign-off, the own checks, the bench and the hand-off
+# take; ECO_NAME=eco2 makes them take an earlier one.
+ECOS := eco2 eco3
+ECO_NAME ?= $(lastword $(ECOS))
+eco_build = $(BUILD)/vector_cluster_$(1)
+# An ECO and every ECO before it, in order.
+eco_chain = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call eco_chain,$(1),$(wordlist 2,$(words $(2)),$(2))))
+eco_patches = $(foreach eco,$(call eco_chain,$(1),$(ECOS)),$(sort $(wildcard eco/$(eco)/*.patch)))
+eco_sources = $(foreach eco,$(call eco_chain,$(1),$(ECOS)),$(sort $(wildcard eco/$(eco)/*.patch)) eco/$(eco)/spares.txt)
+eco_before = $(lastword $(filter-out $(1),$(call eco_chain,$(1),$(ECOS))))
+eco_base_build = $(if $(call eco_before,$(1)),$(call eco_build,$(call eco_before,$(1))),$(BUILD)/vector_cluster)
+
+ECO_B := $(call eco_build,$(ECO_NAME))
 ECO_SRC := $(ECO_B)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := $(ECO_PATCHES) eco/$(ECO_NAME)/spares.txt
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=vector_cluster B_SUFFIX=_$(ECO_NAME) \
-    RTL_DIR=$(ECO_SRC)/rtl ECO_CONFIG=eco/$(ECO_NAME)/config.mk
+ECO_SOURCES := $(call eco_sources,$(ECO_NAME))
+ECO_BASE_B := $(call eco_base_build,$(ECO_NAME))
 
-.PHONY: eco eco-src eco-synth eco-paths bench-eco mutants-eco
+.PHONY: eco eco-src eco-synth eco-paths bench-eco mutants-eco $(addprefix eco-,$(ECOS)) $(addprefix eco-src-,$(ECOS))
 
-$(ECO_B)/src.key: FORCE
-	mkdir -p $(ECO_B)
-	$(PYTHON) scripts/stage_key.py $@ $(sort $(wildcard rtl/* model/* tb/*)) $(ECO_PATCHES)
+define eco_rules
+$(call eco_build,$(1))/src.key: FORCE
+	mkdir -p $(call eco_build,$(1))
+	$$(PYTHON) scripts/stage_key.py $$@ $$(sort $$(wildcard rtl/* model/* tb/*)) $(call eco_patches,$(1))
 
-$(ECO_SRC)/applied: $(ECO_B)/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
-	touch $@
+$(call eco_build,$(1))/src/applied: $(call eco_build,$(1))/src.key
+	rm -rf $(call eco_build,$(1))/src
+	mkdir -p $(call eco_build,$(1))/src
+	cp -r rtl model tb $(call eco_build,$(1))/src/
+	for patch in $(call eco_patches,$(1)); do \
+	    patch -p1 -s -d $(call eco_build,$(1))/src --no-backup-if-mismatch < $$$$patch; done
+	touch $$@
 
-eco-src: $(ECO_SRC)/applied
+eco-src-$(1): $(call eco_build,$(1))/src/applied
+
+eco-$(1): eco-src-$(1) libs corner-libs $(if $(call eco_before,$(1)),eco-$(call eco_before,$(1)),final-vector_cluster)
+	$$(MAKE) --no-print-directory -f flow/level.mk LEVEL=vector_cluster B_SUFFIX=_$(1) \
+	    RTL_DIR=$(call eco_build,$(1))/src/rtl ECO_CONFIG=eco/$(1)/config.mk synth final
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+$(foreach eco,$(ECOS),$(eval $(call eco_image,$(eco))))
+
+eco-src: eco-src-$(ECO_NAME)
 
 eco-synth: eco-src libs
-	$(ECO_MAKE) synth
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=vector_cluster B_SUFFIX=_$(ECO_NAME) \
+	    RTL_DIR=$(ECO_SRC)/rtl ECO_CONFIG=eco/$(ECO_NAME)/config.mk synth
 
-eco: eco-src libs corner-libs final-vector_cluster
-	$(ECO_MAKE) synth final
+eco: eco-$(ECO_NAME)
 
 bench-eco: eco-src
 	signoff run signoff/vector_cluster_$(ECO_NAME).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bench_$(ECO_NAME)
@@ -220,31 +243,31 @@ mutants-eco: eco-src
 	signoff run signoff/vector_cluster_$(ECO_NAME).toml --only mutants --out $(BUILD)/signoff/ci_mutants_$(ECO_NAME)
 
 # SIGN-OFF
-# Every level from its sources to GDS, ECO 2 on release 2.0's cluster, the sign-off
-# command at the unit and at the ECO'd cluster, then the own checks on both. Release 2.0's
-# cluster is the ECO's base and is rebuilt to its GDS, and make signoff-vector_cluster
-# signs it off again. Every part runs even
-# when an earlier one fails. A level's run is made again only when the content of what it
+# Every level from its sources to GDS, the ECOs on release 2.0's cluster, the sign-off
+# command at the unit and at the last ECO's cluster, then the own checks on both. Release
+# 2.0's cluster and the earlier ECOs are the bases of the last and are rebuilt to their GDS;
+# make signoff-vector_cluster and signoff-vector_cluster_NAME sign them off again. Every
+# part runs even when an earlier one fails. A level's run is made again only when the content of what it
 # judges changes: its configuration and limits, its rows in signoff/pending, the sources,
 # constraints and models, its netlists and layout, the blocks' views and whole runs, and the
 # command's version. A run that fails is always made again.
 # SIGNOFF_FLAGS adds options to every run (--record at a release).
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-SIGNOFF_LEVELS := vector_unit vector_cluster vector_cluster_$(ECO_NAME)
+SIGNOFF_LEVELS := vector_unit vector_cluster $(addprefix vector_cluster_,$(ECOS))
 SIGNOFF_RUNS := vector_unit vector_cluster_$(ECO_NAME)
 SIGNOFF_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv constraints/*.sdc models/*.v))
-signoff_build = $(BUILD)/$(1)/final/$(if $(filter vector_cluster_$(ECO_NAME),$(1)),vector_cluster,$(1))
+signoff_build = $(BUILD)/$(1)/final/$(if $(filter $(addprefix vector_cluster_,$(ECOS)),$(1)),vector_cluster,$(1))
 signoff_synth = $(BUILD)/$(1)/synth/synth.v
-# The cluster's runs also read the unit's views, GDS and whole run; the ECO's, its patched
-# sources and the released layout that [frozen] compares with.
+# The cluster's runs also read the unit's views, GDS and whole run; an ECO's, its patched
+# sources and the layout before it, which [frozen] compares with.
 UNIT_BLOCK_FILES = $(BUILD)/vector_unit/views/vector_unit.lef $(foreach corner,ss ff tt,\
     $(BUILD)/vector_unit/views/vector_unit_$(corner).lib) $(BUILD)/vector_unit/final/vector_unit.gds \
     $(wildcard $(BUILD)/signoff/vector_unit/report.json)
 signoff_inputs_vector_unit :=
 signoff_inputs_vector_cluster = signoff/vector_cluster.bumps.toml $(UNIT_BLOCK_FILES)
-signoff_inputs_vector_cluster_$(ECO_NAME) = signoff/vector_cluster.bumps.toml $(UNIT_BLOCK_FILES) $(ECO_SOURCES) \
-    $(BUILD)/vector_cluster/final/vector_cluster.def
+$(foreach eco,$(ECOS),$(eval signoff_inputs_vector_cluster_$(eco) = signoff/vector_cluster.bumps.toml \
+    $$(UNIT_BLOCK_FILES) $(call eco_sources,$(eco)) $(call eco_base_build,$(eco))/final/vector_cluster.def))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -296,14 +319,14 @@ clean:
 	rm -rf $(BUILD)/vector_unit $(BUILD)/vector_cluster $(BUILD)/vector_unit_lanes6 $(BUILD)/vector_unit_lanes8 $(LIB)
 
 # ECO PATHS
-# Setup at SS and hold at FF in each mode at the ECO's endpoints, on release 2.0's layout
-# and on the ECO's, each with its final parasitics and the unit's timing views. The
+# Setup at SS and hold at FF in each mode at the last ECO's endpoints, on the layout before
+# it and on its own, each with its final parasitics and the unit's timing views. The
 # endpoints are the moved data pins and the ends of the worst hold paths through each
 # changed net (the edit stage's hold reports).
 ECO_PATHS := $(ECO_B)/paths
-eco_layout_released := $(BUILD)/vector_cluster/final/vector_cluster
+eco_layout_base := $(ECO_BASE_B)/final/vector_cluster
 eco_layout_eco := $(ECO_B)/final/vector_cluster
-eco_path_runs := $(foreach layout,released eco,$(foreach mode,func shift capture,$(foreach corner,ss ff,\
+eco_path_runs := $(foreach layout,base eco,$(foreach mode,func shift capture,$(foreach corner,ss ff,\
     $(ECO_PATHS)/$(layout)_$(mode)_$(corner).tsv)))
 
 $(ECO_PATHS)/endpoints.txt: eco
@@ -323,9 +346,9 @@ $(ECO_PATHS)/%.tsv: $(ECO_PATHS)/endpoints.txt | $(ICG_LIBS_ss) $(ICG_LIBS_ff)
 	    || { tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
 
 eco-paths: $(eco_path_runs)
-	{ printf 'endpoint\tmode\tsetup SS 2.0\tsetup SS ECO\thold FF 2.0\thold FF ECO\n'; \
+	{ printf 'endpoint\tmode\tsetup SS base\tsetup SS ECO\thold FF base\thold FF ECO\n'; \
 	for mode in func shift capture; do \
-	    paste $(ECO_PATHS)/released_$${mode}_ss.tsv $(ECO_PATHS)/eco_$${mode}_ss.tsv \
-	        $(ECO_PATHS)/released_$${mode}_ff.tsv $(ECO_PATHS)/eco_$${mode}_ff.tsv \
+	    paste $(ECO_PATHS)/base_$${mode}_ss.tsv $(ECO_PATHS)/eco_$${mode}_ss.tsv \
+	        $(ECO_PATHS)/base_$${mode}_ff.tsv $(ECO_PATHS)/eco_$${mode}_ff.tsv \
 	        | awk -F'\t' -v mode=$$mode '{print $$1 "\t" mode "\t" $$2 "\t" $$5 "\t" $$9 "\t" $$12}'; \
 	done; } | tee $(ECO_PATHS)/paths.tsv

@@ -66,9 +66,10 @@ proc net_points {net} {
 
 # EDITS
 # Each gate line maps one function onto the free spare of that type nearest to the middle
-# of the pins it joins, or nearest to the instance that at= names. Its inputs leave the group's tie nets for the listed nets, and its
-# output drives a new net under its label. Each pin line moves a released cell's input to
-# a label's net. The tie nets keep the inputs that the line does not name.
+# of the pins it joins, or nearest to the instance that at= names. Its inputs leave the
+# group's tie nets for the listed nets, and its output drives a new net named after its
+# label, behind the ECO's prefix (ECO_NET_PREFIX). Each pin line moves a released cell's
+# input to a referenced net. The tie nets keep the inputs that the line does not name.
 set labels {}
 set used {}
 set changed {}
@@ -149,7 +150,7 @@ foreach line [split [read $stream] \n] {
                 $net setDoNotTouch $held
                 lappend changed [$net getName]
             }
-            set output [odb::dbNet_create $block eco2_$label]
+            set output [odb::dbNet_create $block $::env(ECO_NET_PREFIX)$label]
             [$best findITerm Y] connect $output
             lappend changed [$output getName]
             $best setDoNotTouch 1

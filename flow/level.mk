@@ -153,7 +153,7 @@ ECO_HOLD_MODES := func shift capture
 ECO_HOLD_REPORTS := $(foreach mode,$(ECO_HOLD_MODES),$(REPORTS_DIR)/eco_hold_$(mode).txt)
 
 $(B)/12_eco_edit.key: $(ECO_BASE)/13_fill.key FORCE | $(B)
-	@$(KEY) $@ $(COMMON_VALUES) $(ECO_BASE)/13_fill.key $(COMMON_INPUTS) $(ECO_LIST) flow/eco_spares.tcl $(CORNER_INPUTS)
+	@$(KEY) $@ --value "ECO_NET_PREFIX=$(ECO_NET_PREFIX)" $(COMMON_VALUES) $(ECO_BASE)/13_fill.key $(COMMON_INPUTS) $(ECO_LIST) flow/eco_spares.tcl $(CORNER_INPUTS)
 
 $(B)/12_eco_edit.odb: $(B)/12_eco_edit.key | $(ECO_BASE)/13_fill.odb $(LOGS) $(REPORTS_DIR)
 	STAGE_OUTPUT=$@ STAGE_INPUT=$(ECO_BASE)/13_fill.odb $(call layout,flow/eco_spares.tcl,$(LOGS)/12_eco_edit.log) \
