@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check bench mutants bench-eco mutants-eco libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
+.PHONY: all ci model-check bench mutants bench-eco mutants-eco cycle-figures libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -302,6 +302,30 @@ signoff: final-vector_unit final-vector_cluster eco
 	grep -h -e "^PASS" -e "^FAIL" -e "^  " $(BUILD)/checks/final/before_ir.log || true; \
 	$(MAKE) --no-print-directory checks-ir STAGE=final CLUSTER_BUILD=$(ECO_B) || status=1; \
 	exit $$status
+
+# CYCLE FIGURES
+# Cycle counts that the integration notes give, read by tests/cycle_probe.sv beside runs
+# of the cluster's bench on the released RTL: how long a BIST run holds cmd_ready low, and
+# the gap between two DOT operations of a unit.
+CYCLE_FIGURES := $(BUILD)/cycle_figures
+CYCLE_RUNS := bist int16_long random_1 random_2
+cycle_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(lastword $(subst _, ,$(1))),+test=$(1))
+
+$(CYCLE_FIGURES)/files.f: designs/vector_cluster.json tests/cycle_probe.sv
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
+	    models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v tests/cycle_probe.sv
+
+$(CYCLE_FIGURES)/%.log: $(CYCLE_FIGURES)/files.f
+	$(call simulate,$<,cycle_probe,$@.part,$(call cycle_plusargs,$*))
+	grep -q "BENCH PASS" $@.part
+	mv $@.part $@
+
+cycle-figures: $(foreach run,$(CYCLE_RUNS),$(CYCLE_FIGURES)/$(run).log)
+	@echo "BIST, cmd_ready low (cycles, runs):"
+	@grep -h "PROBE bist" $^ | awk '{print $$NF}' | sort -n | uniq -c
+	@echo "gap between DOT operations of a unit (cycles, cases):"
+	@grep -h "PROBE gap" $^ | awk '{print $$NF}' | sort -n | uniq -c
 
 # DRC COVERAGE
 # Further DRC draws on the routed levels (mk/drc.mk).

@@ -98,6 +98,10 @@ Cluster ports
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
+``clk`` runs at 1.066 GHz (0.938 ns) or slower. ``pclk`` may run at up to
+100 MHz, at any ratio and phase to ``clk``, and may stop between APB
+transfers.
+
 AXI4 master
 ~~~~~~~~~~~
 
@@ -106,7 +110,8 @@ INCR, every beat is 32 bytes (``AxSIZE`` = 5) and every write strobe is set.
 ``awaddr`` and ``araddr`` are always 32-byte aligned. A burst holds 1 to 16
 beats and never crosses a 4 KB boundary. ``AxID[1:0]`` is the unit number of a
 DMA job, or the kernel buffer number of a kernel load. ``AxID[3:2]`` is the
-job number modulo 4, counted over all jobs of the DMA engine. All bursts of a
+job number modulo 4, counted over all jobs of the DMA engine. The first job
+after a core reset is job 0. All bursts of a
 job carry one ID, and only one job runs at a time, so the cluster expects read
 data and write responses in issue order. Up to four read bursts and four write
 bursts may be outstanding. Write data of a burst never precedes its address.
@@ -115,7 +120,8 @@ A response with ``rresp`` or ``bresp`` other than OKAY does not stop the job.
 Read data that arrives with an error is stored as it arrives. The job then
 completes with an error (see Errors).
 
-Each job's beats use consecutive addresses from the command's address.
+Each job's beats use consecutive addresses from the command's address. A job
+must not pass address 2^40.
 
 Command port
 ~~~~~~~~~~~~
@@ -160,7 +166,8 @@ bytes ``X`` to ``X+32n-1`` in order into unit rows ``4k`` onwards, little
 endian. A beat row that passes 255 wraps to 0.
 
 Each kernel buffer has 256 rows of 256 bits. A kernel load copies beats into
-consecutive buffer rows. A broadcast beat is one buffer row, read as 16 words
+consecutive buffer rows. Kernel buffer rows wrap from 255 to 0, in ``KB_LOAD``
+and in ``KB_BCAST``. A broadcast beat is one buffer row, read as 16 words
 of 16 bits, word ``j`` in bits ``16j+15:16j``, taken by the units in order
 from word 0.
 
@@ -173,7 +180,8 @@ Commands
 
 The opcode is in bits 63:60 of the first word. Reserved bits must be 0. A
 command with an unknown opcode or a reserved bit set is discarded and records
-error code 1.
+error code 1. A word with an unknown opcode is discarded alone, as a one-word
+command.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +274,13 @@ that use broadcast words take them from the FIFO in order and stall while it
 is empty. Words left in the FIFO after an operation are used by the next
 operation of that unit. A unit that is not in the mask is not affected.
 
+A unit takes at most 3 beats ahead of its operations, and fewer while its FIFO
+holds words. The operations that use a broadcast's words must therefore be
+queued, for every unit of its mask, before any command that waits for that
+broadcast or for those operations (``SYNC``, ``KB_BCAST``, a ``KB_LOAD`` into
+its buffer, a DMA job to one of those units). Otherwise the broadcast cannot
+end and the cluster stops until ``rst_n``.
+
 Unit operations
 ---------------
 
@@ -318,7 +333,9 @@ it on its own memory.
 An operation with an illegal ``kind``, ``count`` of 0, a ``DOT`` ``count``
 that is not a multiple of 4, a ``length`` of 0 in a ``DOT``, a ``groups`` of 0
 in an ``FFT``, or ``swap`` set in anything but ``DOT8`` is discarded by the
-unit and records error code 4. Row arithmetic is modulo 1024 and scratchpad
+unit and records error code 4. A unit discards an illegal operation when it
+reaches the head of its queue, after its earlier operations have completed.
+Row arithmetic is modulo 1024 and scratchpad
 row arithmetic modulo 64.
 
 Signed values are two's complement. ``rnd(x, s)`` is ``x`` for ``s = 0`` and
@@ -342,7 +359,9 @@ for word ``i``, ``b`` first and, with ``swap``, ``c`` next. Subwords are
 
 where the ``c`` terms are present only with ``swap``. The result word is
 ``{sat8(rnd(hi, shift)), sat8(rnd(lo, shift))}``. It is word ``o mod 4`` of
-row ``o_base + l * o_lane + o / 4``. Each output therefore needs
+row ``o_base + l * o_lane + o / 4``. Result rows that overlap the
+operation's source rows, or each other, give undefined results. Each output
+therefore needs
 ``length * (1 + swap)`` broadcast words, and the operation
 ``count * length * (1 + swap)``.
 
@@ -375,13 +394,16 @@ row A and ``b = (br, bi)`` from row B:
 
 X is written to row A and Y to row B. ``shift`` is 15 for an unscaled stage
 and 16 for a stage scaled by one half. Rows A and B of different lanes,
-groups or steps must not overlap. If they do, the result is undefined.
+groups or steps must not overlap. If they do, the result is undefined, and
+so is the result of an ``o_base`` of 0.
 
 SPLOAD
 ~~~~~~
 
 For each lane ``l`` and row ``i`` (``0 <= i < count``), scratchpad row
 ``sp_row + i`` of lane ``l`` gets unit row ``a_base + l * a_lane + i * a_step``.
+With ``count`` over 64, two rows land on one scratchpad row and the later one
+wins.
 
 Errors
 ------
@@ -410,7 +432,8 @@ operation set the code. When several units discard an operation in the cycle
 that records the code, it holds the lowest of their numbers. With any other
 code, and while no code is held, it reads 0. It is recorded and cleared
 together with ``ERROR.code``, so a clearing write that meets a new error
-leaves both the new code and its unit. ``ID`` 0x5643_4C01 marks a cluster
+leaves the new code, its unit and a count of the errors recorded in that
+cycle. ``ID`` 0x5643_4C01 marks a cluster
 without the unit field (release 1.1 and earlier).
 
 From release 2.1, ``STATUS[12]`` shows a held error, so that software that
@@ -429,7 +452,8 @@ APB registers
 APB transfers follow AMBA APB (APB3 with ``pready`` and ``pslverr``). An access
 whose address is not listed, or has ``paddr[1:0]`` other than 0, completes
 with ``pslverr`` = 1 and read data 0, and writes nothing. Writes to read-only
-registers complete with ``pslverr`` = 1.
+registers complete with ``pslverr`` = 1. Bits outside the listed fields read 0
+and ignore writes.
 
 APB-side registers live in the ``pclk`` domain. They answer with no wait
 state and keep their values through a core reset. Core-side registers live in
@@ -488,7 +512,7 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
      - ``BIST_CTRL``
      - core
      - W
-     - writing ``[0]`` = 1 starts memory BIST; reads return 0
+     - writing ``[0]`` = 1 starts memory BIST, a write with ``[0]`` = 0 completes with ``pslverr`` = 0 and starts nothing; reads return 0
    * - 0x118
      - ``BIST_STATUS``
      - core
@@ -514,8 +538,9 @@ BIST runs, ``cmd_ready`` is low and ``STATUS.drained`` is 0. When every macro
 has been tested, ``BIST_STATUS.done`` and ``IRQ_STATUS`` bit 2 are set. The
 fail bits are final before ``done`` is set, and a read that shows ``done`` = 1
 shows the final fail bits. ``done`` and the fail bits are cleared by the next
-start. BIST leaves the contents of every memory undefined, and words in the
-kernel FIFOs are discarded. BIST takes under 4,000 cycles.
+start, but ``IRQ_STATUS[2]`` is cleared only by a write. BIST leaves the
+contents of every memory undefined, and words in the kernel FIFOs are
+discarded. BIST takes under 4,000 cycles.
 
 Resets
 ------
@@ -555,9 +580,12 @@ APB reset (``presetn``)
   running: commands, DMA, broadcasts, BIST and events go on unchanged.
 - A core-side access in flight when ``presetn`` falls is abandoned. A write
   of it may or may not have taken effect.
-- The release is synchronized into ``pclk``. An APB transfer started in the
-  first cycle after ``presetn`` rises waits (``pready`` low) until the APB
-  logic is out of reset, then completes normally. The ``pclk`` side's view of
+- The release is synchronized into ``pclk``. The APB logic leaves reset on
+  the second rising edge of ``pclk`` after ``presetn`` rises, or on the third
+  when the rise meets the synchronizer's sampling edge. An APB transfer
+  started in the first cycle after ``presetn`` rises waits (``pready`` low)
+  until then and completes normally, with ``pready`` high one edge later at
+  the earliest. The ``pclk`` side's view of
   the core state is kept through an APB reset, so a core-side access made then
   completes as it would at any other time: the two synchronizers that carry
   the core state into ``pclk`` are not reset by ``presetn``.
@@ -639,7 +667,7 @@ every output leaves a register.
    * - ``bist_start``
      - in
      - 1
-     - one-cycle pulse that starts March C- on the unit's 8 macros (four banks and a scratchpad per lane)
+     - one-cycle pulse that starts March C- on the unit's 8 macros (four banks and a scratchpad per lane). While BIST runs the cluster sends the unit nothing, and other inputs give undefined results.
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
@@ -662,7 +690,10 @@ which the ready it has registered is high. Because ready and valid are each
 registered on both sides of the boundary, a ready output that is high promises
 room for 6 more transfers. ``dma_rd_data_valid`` has no ready: the cluster
 requests a beat only when it has room for its data. Read data comes back in
-request order, at least 4 cycles after the request enters the unit.
+request order, at least 4 cycles after the cycle in which ``dma_rd_valid`` is
+high at the pin. The order of a DMA read and a DMA write of one beat row in
+flight together, and of DMA writes to rows that a running operation uses, is
+undefined, and the cluster never sends them.
 
 Unit reset
 ~~~~~~~~~~

@@ -359,9 +359,13 @@ The two kernel buffers work as a ping-pong pair. ``KB_LOAD`` fills one while
   ``kb_`` pins, and again inside the unit.
 - A ``kb_valid`` opens the unit's root clock gate.
 
-The kernel FIFO therefore holds at least 6 beats (1,536 bits) in each unit. At
-full rate a unit takes one word a cycle, one beat every 16 cycles, so the
-buffers are read far below their port rate.
+The kernel FIFO holds 8 beats (2,048 bits) in each unit. Its ready is high
+only while at most one beat waits in it, and 6 more beats can be in flight
+behind a high ``kb_ready``, so every beat has a place. An idle unit with an
+empty FIFO therefore takes 3 beats ahead of its operations, and later beats of
+a broadcast wait until operations use them. At full rate a unit takes one word
+a cycle, one beat every 16 cycles, so the buffers are read far below their
+port rate.
 
 Events and registers
 --------------------
@@ -501,6 +505,12 @@ MACs. The cluster's peak rate is therefore 4 units x ``LANES`` x 2, or
 workload is a pointwise INT8 layer (``DOT8`` with ``swap``) on all four units,
 and the testbench measures the rate at the ports over a steady-state window of
 that run (``FIGURE int8_macs_per_cycle``).
+
+The rate is that of one operation. A unit starts an operation once the
+previous one has written its last row, so at least 14 cycles without MACs pass
+between two operations of a unit (``make cycle-figures``, in
+``interface_figures_1``). Operations of 1,024 kernel words each, back to back
+on all four units, give 32 x 1024 / 1038, or 31.6 INT8 MACs a cycle.
 
 The requirement's full load also asks for every bank to read in every cycle.
 At 32 MACs a cycle (48 with six lanes) that cannot happen.
