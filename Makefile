@@ -191,6 +191,8 @@ signoff/vector_cluster.bumps.toml: final-vector_cluster scripts/bump_sources.py
 # take; ECO_NAME=eco2 makes them take an earlier one.
 ECOS := eco2 eco3
 ECO_NAME ?= $(lastword $(ECOS))
+eco_title_eco2 := ECO 2 on release 2.0
+eco_title_eco3 := ECO 3 on release 2.1, which is ECO 2 on release 2.0
 eco_build = $(BUILD)/vector_cluster_$(1)
 # An ECO and every ECO before it, in order.
 eco_chain = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call eco_chain,$(1),$(wordlist 2,$(words $(2)),$(2))))

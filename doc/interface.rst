@@ -114,7 +114,10 @@ job number modulo 4, counted over all jobs of the DMA engine. The first job
 after a core reset is job 0. All bursts of a
 job carry one ID, and only one job runs at a time, so the cluster expects read
 data and write responses in issue order. Up to four read bursts and four write
-bursts may be outstanding. Write data of a burst never precedes its address.
+bursts may be outstanding. Write data of a burst never precedes its address:
+the first ``wvalid`` of a burst rises in the cycle after its ``awvalid`` at
+the earliest. It never waits for ``awready``, so a router may hold ``awready``
+until it sees ``wvalid``.
 
 A response with ``rresp`` or ``bresp`` other than OKAY does not stop the job.
 Read data that arrives with an error is stored as it arrives. The job then
@@ -521,7 +524,9 @@ wait states (``pready`` low) of about four ``pclk`` cycles.
 
 ``drained`` means that the command queue is empty, every unit is idle with its
 write-back done, no AXI transaction is outstanding, no broadcast is running and
-BIST is not running. A W1C write clears the bits written as 1. An event that
+BIST is not running. It follows the other conditions a cycle late, but never
+the queue, so a ``STATUS`` read that shows a queued word in ``[11:8]`` shows
+``drained`` = 0. A W1C write clears the bits written as 1. An event that
 sets a bit in the same cycle as a clearing write leaves the bit set.
 
 A write to an APB-side register and a write to a core-side register are

@@ -335,6 +335,9 @@ bursts of a job with one ID. Read data and write responses come back in order.
   It returns in request order, at least 4 cycles later, is registered beside
   the unit's pins and then passes a registered four-way select to the AXI write
   channel.
+- A burst's length enters the write data channel's FIFO when its address is
+  loaded into the AW registers, so its first beat can leave one cycle after
+  ``awvalid`` rises, whether or not ``awready`` has come.
 - ``KB_LOAD`` writes consecutive rows of one kernel buffer.
 
 A response other than OKAY does not stop the job, and the job ends with one
@@ -392,7 +395,10 @@ the 4,000 cycles of the interface.
 - One APB write to ``BIST_CTRL`` starts all 34 macros. It is synchronized into
   ``clk`` and reaches the units as ``bist_start``.
 - The start is accepted only while the cluster is drained, otherwise the write
-  ends with ``apb_pslverr`` = 1. ``cmd_ready`` stays low while BIST runs.
+  ends with ``apb_pslverr`` = 1. ``drained`` is a register of the other
+  conditions, qualified by the command queue's count in the same cycle, so a
+  word that has just been queued holds the start off. ``cmd_ready`` stays low
+  while BIST runs.
 - Each unit's ``bist_fail`` is final before its ``bist_done`` rises. The APB
   side samples the fail bits only after it has seen done, so done and fail
   cross as one qualified crossing.

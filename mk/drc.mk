@@ -3,15 +3,17 @@
 # each in its own folder, are counted together with the run of 'make signoff'. A draw is
 # made again only when its level's GDS or configuration changes in content. Draws run side
 # by side under make -j, DRC_CORES each.
-DRC_LEVELS := vector_unit vector_cluster vector_cluster_eco2
+DRC_LEVELS := vector_unit vector_cluster vector_cluster_eco2 vector_cluster_eco3
 DRC_SEEDS_vector_unit ?= 2 3 4 5
 DRC_SEEDS_vector_cluster ?= 2 3 4 5 6 7 8
 DRC_SEEDS_vector_cluster_eco2 ?= 2 3 4 5 6 7 8
+DRC_SEEDS_vector_cluster_eco3 ?= 2 3 4 5 6 7 8
 DRC_CORES ?= 4
 DRC_RUNS = $(foreach seed,$(DRC_SEEDS_$(1)),$(BUILD)/signoff/$(1)_drc_$(seed))
 
 # The ECO'd cluster keeps the cluster's file names in a build of its own.
 DRC_GDS_vector_cluster_eco2 := $(BUILD)/vector_cluster_eco2/final/vector_cluster.gds
+DRC_GDS_vector_cluster_eco3 := $(BUILD)/vector_cluster_eco3/final/vector_cluster.gds
 drc_gds = $(or $(DRC_GDS_$(1)),$(BUILD)/$(1)/final/$(1).gds)
 
 drc-coverage: drc-coverage-vector_unit drc-coverage-vector_cluster

@@ -16,7 +16,7 @@ OPENROAD_SINGLE_RUN ?= openroad -no_splash -exit -threads 1
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # BUILD FOLDERS
-# The cluster is handed off as ECO 2 on release 2.0, the unit as released.
+# The cluster is handed off as the last ECO (ECO_NAME), the unit as released in 2.0.
 # HANDOFF_CLUSTER_BUILD=$(BUILD)/vector_cluster builds the package of release 2.0 again.
 HANDOFF_RELEASE := release 2.0
 HANDOFF_CLUSTER_BUILD ?= $(ECO_B)
@@ -24,7 +24,7 @@ handoff_eco := $(filter $(abspath $(ECO_B)),$(abspath $(HANDOFF_CLUSTER_BUILD)))
 handoff_build_vector_unit := $(BUILD)/vector_unit
 handoff_build_vector_cluster := $(HANDOFF_CLUSTER_BUILD)
 handoff_origin_vector_unit := $(HANDOFF_RELEASE)
-handoff_origin_vector_cluster := $(if $(handoff_eco),ECO 2 on $(HANDOFF_RELEASE),$(HANDOFF_RELEASE))
+handoff_origin_vector_cluster := $(if $(handoff_eco),$(eco_title_$(ECO_NAME)),$(HANDOFF_RELEASE))
 handoff_patches_vector_cluster := $(if $(handoff_eco),$(ECO_SOURCES))
 
 .PHONY: handoff handoff-package handoff-checks check-handoff-cases check-handoff-pins-vector_unit \

@@ -19,9 +19,10 @@ start = "build/vector_cluster_eco2/final/vector_cluster.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO GOALS
-# The list eco/eco3/spares.txt changes NETS_TBD nets before the layout is touched (the edit
-# stage's eco_changed_nets.txt). The router also re-wires a few neighbours of a changed
-# net, so the rerouted nets may exceed that count by a quarter.
+# The list eco/eco3/spares.txt changes 33 nets before the layout is touched (the edit
+# stage's eco_changed_nets.txt): 21 existing signal nets, 5 tie nets of the spare groups
+# and 7 new outputs. The router also re-wires a few neighbours of a changed net, so the
+# rerouted nets may exceed that count by a quarter, 8.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -40,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 41
 
 # MODES
 [[mode]]

@@ -15,6 +15,12 @@ pin _31006_ A  u_dma.u_write.staged_length\[1\]$_DFFE_PP_/QN
 pin _31009_ A  u_dma.u_write.staged_length\[2\]$_DFFE_PP_/QN
 pin _31012_ A  u_dma.u_write.staged_length\[3\]$_DFFE_PP_/QN
 
+# The count's adder takes send from a spare AOI21 of the inverted AWREADY, awvalid and the
+# inverted staged_valid, beside the adder. Through the AO32 and _31001_ (7 loads) the
+# AWREADY path to count[2] missed setup at SS by 6 ps.
+gate push_count  AOI21 A1=_27205_/Y A2=_27206_/Y B=u_dma.u_write.staged_valid$_DFFE_PP_/QN at=_31356_
+pin _31356_ A push_count
+
 # DRAINED
 # drained = drained_state & (queue words == 0) & (held words == 0), from the flops'
 # inverted outputs. Its inverse replaces the drained register's inverted output at the
