@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check bench mutants bench-eco mutants-eco cycle-figures libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
+.PHONY: all ci model-check model-check-eco bench mutants bench-eco mutants-eco cycle-figures libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -101,13 +101,21 @@ early-vector_cluster: synth-vector_cluster
 	signoff run signoff/vector_cluster.toml --early $(BUILD)/vector_cluster/synth/synth.v
 
 # FUNCTION
-# The model's own corner checks, then sign-off's design, bench and mutant checks.
+# The model's own corner checks, of the released model and of the last ECO's patched copy,
+# then sign-off's design, bench and mutant checks.
+define model_check
+	mkdir -p $(2)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module model_check_tb -Mdir $(2)/obj \
+	    $(1)/vcl_model_pkg.sv $(1)/model_check_tb.sv > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; exit 1)
+	$(2)/obj/Vmodel_check_tb | tee $(2)/run.log
+	grep -qx "BENCH PASS" $(2)/run.log && ! grep -q "BENCH FAIL" $(2)/run.log
+endef
+
 model-check:
-	mkdir -p $(BUILD)/model
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module model_check_tb -Mdir $(BUILD)/model/obj \
-	    model/vcl_model_pkg.sv model/model_check_tb.sv > $(BUILD)/model/build.log 2>&1 || (tail -20 $(BUILD)/model/build.log; exit 1)
-	$(BUILD)/model/obj/Vmodel_check_tb | tee $(BUILD)/model/run.log
-	grep -qx "BENCH PASS" $(BUILD)/model/run.log && ! grep -q "BENCH FAIL" $(BUILD)/model/run.log
+	$(call model_check,model,$(BUILD)/model)
+
+model-check-eco: eco-src
+	$(call model_check,$(ECO_SRC)/model,$(ECO_B)/model_check)
 
 bench:
 	signoff run signoff/vector_cluster.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bench
@@ -116,7 +124,7 @@ mutants:
 	signoff run signoff/vector_cluster.toml --only mutants --out $(BUILD)/signoff/ci_mutants
 
 # CI
-ci: model-check bench mutants bench-eco mutants-eco synth-vector_unit place-vector_unit check-floorplan-vector_unit \
+ci: model-check model-check-eco bench mutants bench-eco mutants-eco synth-vector_unit place-vector_unit check-floorplan-vector_unit \
     equivalence-vector_unit early-vector_unit synth-vector_cluster early-vector_cluster
 
 # SIZING

@@ -117,7 +117,7 @@ data and write responses in issue order. Up to four read bursts and four write
 bursts may be outstanding. Write data of a burst never precedes its address:
 the first ``wvalid`` of a burst rises in the cycle after its ``awvalid`` at
 the earliest. It never waits for ``awready``, so a router may hold ``awready``
-until it sees ``wvalid``.
+until it sees ``wvalid``, and may take write data before the address.
 
 A response with ``rresp`` or ``bresp`` other than OKAY does not stop the job.
 Read data that arrives with an error is stored as it arrives. The job then
@@ -537,7 +537,9 @@ Memory BIST
 -----------
 
 A write of 1 to ``BIST_CTRL[0]`` starts March C- on all 34 macros at once. It
-is accepted only while the cluster is drained and BIST is not running.
+is accepted only while the cluster is drained and BIST is not running. A
+command word taken in the cycle in which the start is accepted waits in the
+queue until BIST ends.
 Otherwise the write completes with ``pslverr`` = 1 and nothing starts. While
 BIST runs, ``cmd_ready`` is low and ``STATUS.drained`` is 0. When every macro
 has been tested, ``BIST_STATUS.done`` and ``IRQ_STATUS`` bit 2 are set. The

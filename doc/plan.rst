@@ -951,6 +951,59 @@ other spare cells in red:
    :width: 320
    :alt: The spare gates of ECO 2 in blue among the cluster's spare cells in red
 
+ECO 3 on the spares
+~~~~~~~~~~~~~~~~~~~
+
+ECO 3 changes the top of release 2.1 (ECO 2's layout) in metal alone by the
+same stages, with the list ``eco/eco3/spares.txt`` (``eco/eco3``). Its
+patches apply after ECO 2's. The burst length FIFO of the AXI write master is
+pushed with ``send`` and takes ``staged_length``, and ``drained`` is qualified
+by the command queue's count in the same cycle.
+
+The cluster's netlist has ``send`` only inside the AW registers' enable,
+where an AO32 gives ``rst_n & !send``. Every gate that took
+``address_accepted`` also takes ``rst_n``, so the AO32's output replaces the
+inverted ``address_accepted`` and that register's own inverter then gives
+``send``. ``staged_length``'s inverted outputs replace ``accepted_length``'s.
+Both registers keep only their scan-chain loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare type
+     - Group
+   * - ``send`` for the count's adder, from the inverted ``awready``,
+       ``awvalid`` and the inverted ``staged_valid``
+     - AOI21
+     - ``spare_08_axi_write``
+   * - ``words[0] | words[1]`` and ``words[2] | words[3]`` of the queue, from
+       the flops' ``QN``
+     - NAND2 (two)
+     - ``spare_03_frontend``, ``spare_04_frontend``
+   * - ``head_words != 0``
+     - OAI21 (A1 and A2 joined)
+     - ``spare_03_frontend``
+   * - queue empty, and ``drained_state`` with no held word
+     - NOR2 (two)
+     - ``spare_04_frontend``, ``spare_03_frontend``
+   * - ``!drained``, to the OR2 that feeds ``STATUS[7]`` and the BIST start
+     - OAI22 (pairs joined)
+     - ``spare_03_frontend``
+
+The count's adder has its own AOI21 because through the AO32 and the
+register's inverter, which drives seven loads, the ``awready`` input path to
+the count missed setup at SS. The list changes 33 nets before any wire is
+removed: 21 signal nets of the release, 5 tie nets and 7 new outputs. The
+ECO's configuration keeps ``base_layers``, ``placement``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order`` and ``outline`` of release 2.1, and its
+goals are 0 cells added, removed, moved and resized and at most 41 nets
+rerouted. The picture shows the seven spare gates that the ECO uses in blue:
+
+.. image:: images/vector_cluster_eco3_spares.png
+   :width: 320
+   :alt: The spare gates of ECO 3 in blue among the cluster's spare cells in red
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
