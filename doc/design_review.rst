@@ -9,7 +9,8 @@ and B (budgets) come from that review, and P1 to P4 are further cases found by
 reading the plan. P5 was found in release 1.1 by the bench of ECO 1. E1 to E4
 come from a reading of the ECO 2 plan, the interface, the reset synchronizer,
 the register RTL, the cluster's crossing entries and the spare-cell script,
-before ECO 2 was built. Every fix below is in *Pipit-VCL plan* or in
+before ECO 2 was built. E5 and E6 are faults of release 2.1 at the AXI port
+and in ``STATUS``, mended by ECO 3. Every fix below is in *Pipit-VCL plan* or in
 *Pipit-VCL interface*.
 
 The bench runs are named ``test=NAME``. Our own scripts are the four-state
@@ -253,3 +254,26 @@ load, the clock-gating count, the idle SRAM enable check and flat timing.
        for delay.
      - the ECO's hold stage (``eco_hold_*.txt``), ``make eco-paths`` and the
        sign-off timing of the ECO'd cluster in every mode
+   * - E5
+     - The AXI write master releases a burst's data only after the address
+       handshake, so against a router that asserts ``awready`` only once it
+       sees ``wvalid`` (which AXI allows) ``wvalid`` never rises and every
+       store, ``SYNC`` and later command waits until ``rst_n``.
+     - critical
+     - The burst length enters the write data channel's FIFO when the burst
+       is loaded into the AW registers, so the first beat follows ``awvalid``
+       by a cycle and never waits for ``awready``: ECO 3, release 2.2.
+     - ``test=dma_axi`` of ECO 3's bench (a router that waits for write data,
+       under stores of one and of many bursts) and the address-before-data
+       check of every run (``runs/eco3_1.rst``)
+   * - E6
+     - ``drained`` is a register of the previous cycle's state, so in the
+       cycle after a command word is taken a ``STATUS`` read shows
+       ``drained`` = 1 with one queued word (0x180), and a BIST start can be
+       accepted with a word in the queue.
+     - major
+     - ``drained`` is qualified by the command queue's count in the same
+       cycle: ECO 3, release 2.2.
+     - ``test=bist`` of ECO 3's bench: ``STATUS`` reads and BIST starts swept
+       one cycle apart against an arriving command word
+       (``runs/eco3_1.rst``)
