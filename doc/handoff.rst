@@ -8,11 +8,12 @@ stream in, and the unit that the cluster's netlist, parasitics and GDS refer
 to. Ports, clocks and budgets are described in *Pipit-VCL integration notes*,
 and the package carries the views that those notes list.
 
-The package of release 2.1 carries the unit as built from the sources of
+The package of release 2.2 carries the unit as built from the sources of
 release 2.0, which hold ECO 1 of release 1.2 and the spare cells of both
-levels, and the cluster as ECO 2 on release 2.0's cluster: the same cells in
-the same places, fill included, with nine spare gates wired in metal
-(``eco/eco2``, *Pipit-VCL plan*, ECO 2 on the spares).
+levels, and the cluster as ECO 3 on ECO 2 on release 2.0's cluster: the same
+cells in the same places, fill included, with sixteen spare gates and a few
+existing nets wired in metal (``eco/eco2`` and ``eco/eco3``, *Pipit-VCL
+plan*, ECO 2 and ECO 3 on the spares).
 
 Building the package
 --------------------
@@ -24,7 +25,7 @@ On four threads the package of release 1.1 took 10 minutes after the levels
 were routed, and its checks 13 minutes (Results).
 
 Each level's files come from its build folder, ``build/vector_unit`` and
-``build/vector_cluster_eco2`` (``handoff_build_LEVEL`` in ``mk/handoff.mk``;
+``build/vector_cluster_eco3`` (``handoff_build_LEVEL`` in ``mk/handoff.mk``;
 ``HANDOFF_CLUSTER_BUILD=build/vector_cluster`` packages release 2.0's
 cluster again): the
 GDS, netlist, parasitics, abstract and ``func`` views are copied from there,
@@ -64,8 +65,9 @@ Each level has a folder of its own, ``build/handoff/LEVEL``, and
      - constraints of ``func``, ``shift`` and ``capture`` at each corner, as the routed level was timed
 
 The manifest gives the commit and, for each level, its origin and build
-folder: ``vector_cluster ECO 2 on release 2.0, built in
-build/vector_cluster_eco2`` with the ECO's patches and spare list, and
+folder: ``vector_cluster ECO 3 on release 2.1, which is ECO 2 on release
+2.0, built in build/vector_cluster_eco3`` with both ECOs' patches and spare
+lists, and
 ``vector_unit release 2.0, built in build/vector_unit``. For each file it
 gives its mode where it has one, its size, its SHA-256, the step and the log
 of the session that made it, the time of that log, the key of the layout
@@ -261,6 +263,19 @@ cell, where its pins are drawn.
 
 Results
 -------
+
+Release 2.2 package
+~~~~~~~~~~~~~~~~~~~
+
+The release run of release 2.2 (``runs/release_6.rst``) built the package
+with ``make handoff THREADS=3`` in a clean clone of ``6ed6836``, after
+``make signoff`` and beside the cluster's release bars, in 21 minutes. The
+package has 48 files and the manifest (686 MB), and its GDS files carry the
+hashes of the release run. Both pin checks pass with the pins and shapes of
+release 2.0, since the ECOs changed no pin. The timing check passes in every
+mode and corner: the model and flat timing give the same worst slack at their
+common endpoints, and agree within 2.6 ps in setup and 2.4 ps in hold at
+every common endpoint.
 
 Release 2.0 package
 ~~~~~~~~~~~~~~~~~~~

@@ -308,3 +308,33 @@ measured there (a dash).
      - -
      - 0
      - 307.2 x 340.2, 33,470 own
+   * - ``eco3_1``
+     - cluster
+     - ``84dea89``
+     - ECO 3 in metal alone on release 2.1's filled cluster: existing nets and seven spare gates, 33 changed nets, to GDS (first list -6.3 at SS on the ``awready`` path; final list: own timing of the touched endpoints; sign-off slack item +42.1, hold +9.5)
+     - 0 (+42.0)
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 307.2 x 340.2, 33,470 own
+   * - ``release_6`` (unit)
+     - unit
+     - ``6ed6836``
+     - clean clone: unit to its release 2.0 GDS, whole sign-off and release bars
+     - 0 (+44.1)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 116.5 x 163.1, 36,293
+   * - ``release_6`` (cluster)
+     - cluster
+     - ``6ed6836``
+     - clean clone: release 2.0's cluster and ECO 2 to their GDS, ECO 3 on them (same GDS as ``eco3_1``), whole sign-off and release bars
+     - 0 (+42.1)
+     - 0
+     - +9.5
+     - -
+     - 0
+     - 307.2 x 340.2, 33,470 own

@@ -62,6 +62,27 @@ vector_cluster_eco2,setup_slack_ns,0.061357
 vector_cluster_eco2,synth_cells,20009
 vector_cluster_eco2,timed_endpoints,65900
 vector_cluster_eco2,wire_length_um,701533
+vector_cluster_eco3,bench_bank_read_pct,12.5
+vector_cluster_eco3,bench_full_load_from_ns,2337
+vector_cluster_eco3,bench_full_load_to_ns,5270
+vector_cluster_eco3,bench_idle_from_ns,1816
+vector_cluster_eco3,bench_idle_to_ns,5568
+vector_cluster_eco3,bench_int8_macs_per_cycle,32
+vector_cluster_eco3,bench_partial_load_from_ns,825
+vector_cluster_eco3,bench_partial_load_to_ns,10850
+vector_cluster_eco3,cell_area_um2,5410.27
+vector_cluster_eco3,core_area_um2,104493
+vector_cluster_eco3,die_area_um2,108018
+vector_cluster_eco3,excepted_endpoints,358
+vector_cluster_eco3,exceptions,11
+vector_cluster_eco3,hold_slack_ns,0.009497
+vector_cluster_eco3,max_delays_ns,10.938
+vector_cluster_eco3,period_ns,0.938
+vector_cluster_eco3,power_mw,314.05
+vector_cluster_eco3,setup_slack_ns,0.042058
+vector_cluster_eco3,synth_cells,20015
+vector_cluster_eco3,timed_endpoints,65900
+vector_cluster_eco3,wire_length_um,701698
 vector_unit,bench_bank_read_pct,12.5
 vector_unit,bench_full_load_from_ns,1415
 vector_unit,bench_full_load_to_ns,4316
