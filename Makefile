@@ -13,7 +13,7 @@ include tools/flow.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
 
-.PHONY: all ci model-check model-check-eco bench mutants bench-eco mutants-eco cycle-figures libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
+.PHONY: all ci model-check model-check-eco bench mutants bench-eco mutants-eco cycle-figures op-rate libs corner-libs synth place report views sizing images versions clean FORCE signoff checks drc-coverage
 FORCE:
 
 all: report-vector_unit report-vector_cluster
@@ -316,7 +316,8 @@ signoff: final-vector_unit final-vector_cluster eco
 # CYCLE FIGURES
 # Cycle counts that the integration notes give, read by tests/cycle_probe.sv beside runs
 # of the cluster's bench on the released RTL: how long a BIST run holds cmd_ready low, and
-# the gap between two DOT operations of a unit.
+# the gap between two DOT operations of a unit. tests/op_rate_probe.sv drives the cluster's
+# ports alone and times DOT operations back to back (make op-rate).
 CYCLE_FIGURES := $(BUILD)/cycle_figures
 CYCLE_RUNS := bist int16_long random_1 random_2
 cycle_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(lastword $(subst _, ,$(1))),+test=$(1))
@@ -325,6 +326,19 @@ $(CYCLE_FIGURES)/files.f: designs/vector_cluster.json tests/cycle_probe.sv
 	mkdir -p $(@D)
 	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
 	    models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v tests/cycle_probe.sv
+
+$(CYCLE_FIGURES)/op_rate/files.f: designs/vector_cluster.json tests/op_rate_probe.sv
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
+	    models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v tests/op_rate_probe.sv
+
+$(CYCLE_FIGURES)/op_rate.log: $(CYCLE_FIGURES)/op_rate/files.f
+	$(call simulate,$<,op_rate_probe,$@.part,)
+	grep -q "^PROBE PASS" $@.part
+	mv $@.part $@
+
+op-rate: $(CYCLE_FIGURES)/op_rate.log
+	@grep "^PROBE op" $<
 
 $(CYCLE_FIGURES)/%.log: $(CYCLE_FIGURES)/files.f
 	$(call simulate,$<,cycle_probe,$@.part,$(call cycle_plusargs,$*))
