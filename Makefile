@@ -314,22 +314,24 @@ signoff: final-vector_unit final-vector_cluster eco
 	exit $$status
 
 # CYCLE FIGURES
-# Cycle counts that the integration notes give, read by tests/cycle_probe.sv beside runs
-# of the cluster's bench on the released RTL: how long a BIST run holds cmd_ready low, and
-# the gap between two DOT operations of a unit. tests/op_rate_probe.sv drives the cluster's
-# ports alone and times DOT operations back to back (make op-rate).
+# Cycle counts that the documents give, on the released RTL (the last ECO's sources), read
+# by tests/cycle_probe.sv beside runs of the cluster's bench: how long a BIST run holds
+# cmd_ready low, and the gap between two DOT operations of a unit. tests/op_rate_probe.sv
+# drives the cluster's ports alone and times DOT operations back to back (make op-rate).
 CYCLE_FIGURES := $(BUILD)/cycle_figures
 CYCLE_RUNS := bist int16_long random_1 random_2
 cycle_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(lastword $(subst _, ,$(1))),+test=$(1))
 
-$(CYCLE_FIGURES)/files.f: designs/vector_cluster.json tests/cycle_probe.sv
+$(CYCLE_FIGURES)/files.f: $(ECO_SRC)/applied designs/vector_cluster_$(ECO_NAME).json tests/cycle_probe.sv
 	mkdir -p $(@D)
-	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
+	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster_$(ECO_NAME).json \
+	    --bench designs/vector_cluster_$(ECO_NAME).json \
 	    models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v tests/cycle_probe.sv
 
-$(CYCLE_FIGURES)/op_rate/files.f: designs/vector_cluster.json tests/op_rate_probe.sv
+$(CYCLE_FIGURES)/op_rate/files.f: $(ECO_SRC)/applied designs/vector_cluster_$(ECO_NAME).json tests/op_rate_probe.sv
 	mkdir -p $(@D)
-	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster.json --bench designs/vector_cluster.json \
+	$(PYTHON) scripts/sim_files.py --out $@ --design designs/vector_cluster_$(ECO_NAME).json \
+	    --bench designs/vector_cluster_$(ECO_NAME).json \
 	    models/fakeram7_256x256.v models/fakeram_256x64.v models/fakeregfile_64x64.v tests/op_rate_probe.sv
 
 $(CYCLE_FIGURES)/op_rate.log: $(CYCLE_FIGURES)/op_rate/files.f

@@ -338,8 +338,8 @@ One APB sequence tests all 34 SRAMs at once with March C-:
      - 0x4, to clear the BIST done bit
 
 A run holds ``cmd_ready`` low for 2,568 ``clk`` cycles (2.41 us), from the
-cycle after the start is accepted, in each of the three runs of ``test=bist``
-on the RTL (``make cycle-figures``, in ``interface_figures_1``).
+cycle after the start is accepted, in each of the five runs of ``test=bist``
+on release 2.2's RTL (``make cycle-figures``, in ``interface_figures_2``).
 
 A failure is reported by group, not by macro. ``BIST_STATUS`` bits 3 to 6 are
 ``u_unit0`` to ``u_unit3``, each covering the unit's four banks and four

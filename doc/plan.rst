@@ -514,13 +514,13 @@ that run (``FIGURE int8_macs_per_cycle``).
 
 The rate is that of one operation. A unit starts an operation once the
 previous one has written its last row, so at least 14 cycles without MACs pass
-between two operations of a unit (``make cycle-figures``, in
-``interface_figures_1``). Operations of 1,024 kernel words each, back to back
-on all four units, take 1,038 cycles when the lanes' last result rows lie in
-four banks (odd ``o_lane``), 1,039 in two (``o_lane`` of 2 modulo 4) and 1,041
-in one (a multiple of 4), whatever the kind and ``count`` (4 to 64 measured,
-odd ``a_lane``; ``make op-rate``, in ``interface_figures_2``). That is 31.6, 31.5 and 31.5 INT8 MACs a cycle; the
-full-load run's operations (``o_lane`` 12) give 31.5.
+between two operations of a unit. Operations of 1,024 kernel words each, back
+to back on all four units, take 1,038 cycles when the lanes' last result rows
+lie in four banks (odd ``o_lane``), 1,039 in two (``o_lane`` of 2 modulo 4) and
+1,041 in one (a multiple of 4), whatever the kind and ``count`` (4 to 64
+measured, odd ``a_lane``). That is 31.6, 31.5 and 31.5 INT8 MACs a cycle; the
+full-load run's operations (``o_lane`` 12) give 31.5 (``make cycle-figures``
+and ``make op-rate``, in ``interface_figures_2``).
 
 The requirement's full load also asks for every bank to read in every cycle.
 At 32 MACs a cycle (48 with six lanes) that cannot happen.

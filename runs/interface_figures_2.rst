@@ -1,8 +1,15 @@
 Time of one operation back to back
 ==================================
 
-We ran ``make op-rate THREADS=4`` in the working tree on release 2.2's RTL
-(``rtl/``, as released at ``6ed6836``). It simulates
+We ran ``make op-rate THREADS=4`` and ``make cycle-figures THREADS=4`` in the
+working tree on release 2.2's RTL: the last ECO's sources, that is ``rtl/``
+with the patches of ECO 2 and ECO 3 (``build/vector_cluster_eco3/src``, as at
+``6ed6836``).
+
+Time of one operation
+---------------------
+
+``make op-rate`` simulates
 ``tests/op_rate_probe.sv``, which drives the cluster's ports alone: an AXI
 subordinate that answers every read at once with OKAY, no APB traffic, and a
 command stream without gaps. After reset it loads all 256 beat rows of every
@@ -21,10 +28,11 @@ Sources start at row 0 with ``a_lane`` 1 and ``a_step`` 16 (8 above ``count``
 32); result rows start at ``o_base`` and never overlap the sources or each
 other. An ``evt_error``, a write burst, a command word not taken or a ``SYNC``
 without ``evt_done`` within 40,000 cycles fails the run. The run ended with
-``PROBE PASS`` and took 46 s.
+``PROBE PASS`` and took 49 s. A first run of the same probe on ``rtl/`` alone
+(release 2.0's RTL) printed the same 65 lines.
 
 Results
--------
+~~~~~~~
 
 Each cycle count is the same for ``DOT8`` and ``DOT16``.
 
@@ -100,7 +108,24 @@ waveform was not traced. The 14 cycles without MACs of the shortest gap
 operations back to back from its shortest gap. That holds for an odd
 ``o_lane`` only; with an even ``o_lane``, as in the full-load run
 (``o_lane`` 12), the rate is 31.5. The plan's *Throughput* section and the
-README's throughput row now give the three times and rates from this run.
+README's throughput row now give the three times and rates from this run, and
+the integration notes and the plan cite this record for the BIST time and the
+shortest gap.
+
+Cycle figures on the released RTL
+---------------------------------
+
+``interface_figures_1`` ran ``make cycle-figures`` on ``rtl/``, which is
+release 2.0's RTL: the ECO patches were not applied, although that record
+names release 2.1. The target now takes the last ECO's sources. On release
+2.2's RTL its four bench runs each ended with ``BENCH PASS`` (10 s together):
+
+- BIST holds ``cmd_ready`` low for 2,568 cycles in each of the five BIST runs
+  of ``test=bist`` (three as before, two from the BIST starts that ECO 3's
+  bench sweeps against an arriving ``SYNC``);
+- the gaps between ``DOT`` operations of a unit are the same as in
+  ``interface_figures_1``: 14 cycles in 29 cases, 15 to 18 in 11, 168 to 4,057
+  in 9.
 
 Seen to fail
 ------------
